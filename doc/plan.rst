@@ -1,0 +1,303 @@
+Bigfork-ILF plan
+================
+
+Bigfork-ILF is the in-loop filter of the 8K decoder: it deblocks and offsets the
+reconstructed 10-bit (or 8-bit) 4:2:0 pictures as the AVS3 video standard defines, for
+pictures up to 7680 by 4320, and writes them to the frame store. It is one flat ASAP7
+block, ``bigfork_ilf``, on one clock at 1.0 GHz, with 21 SRAM macros. The ports,
+formats and registers are in the interface document (Bigfork-ILF interface). This
+document is the specification of everything inside.
+
+Function
+--------
+
+The output picture is defined on whole pictures, in three passes, as the AVS3 video
+standard (T/AI 109.2) states in its deblocking filter and sample adaptive offset
+clauses:
+
+1. every vertical edge of the 8x8 grid is filtered, on reconstructed samples;
+2. every horizontal edge is filtered, on the result of the first pass;
+3. SAO offsets every sample, reading deblocked neighbours.
+
+The reference model (``model/ilf_model.py``) computes exactly these passes on whole
+pictures, with no knowledge of the block's order of work. The testbench compares the
+block's output beats with the model's.
+
+Edge decision
+~~~~~~~~~~~~~
+
+Each 8-sample edge segment on the 8x8 luma grid is graded in two 4-sample halves. P is
+the block left of or above the edge and Q the block that owns it. A half is flagged
+when Q's record marks it as a coding-unit or a transform boundary. It is active when P
+or Q is intra, or when their motion differs. Motion differs unless both blocks use the
+same pictures, matched straight (list 0 to list 0) or crossed (list 0 to list 1), and
+every motion vector of P lies within 3 quarter samples of its partner in both
+components. Coded-block flags do not grade.
+
+- Luma is filtered on a flagged, active half.
+- Chroma is filtered on an active half of a coding-unit boundary that lies on the
+  16x16 luma grid, which is the 8x8 grid of chroma.
+- No edge is filtered on the picture's left column or top row.
+
+On the top edge of a CTU's first unit row the block above belongs to the previous CTU
+row. Its QP and intra flag come from the edge-parameter memory, and the record's
+``TOP_MOTION`` flag stands for the motion comparison, so the block keeps no motion
+vectors of the row above.
+
+Thresholds
+~~~~~~~~~~
+
+With ``bd`` the bit depth, ``o = 8 (bd - 8)`` and ``s = bd - 8``:
+
+- luma: ``qp = (qpP + qpQ + 1 - 2o) >> 1``,
+  ``alpha = ALPHA[clip(0, 63, qp + alpha_offset)] << s``,
+  ``beta = BETA[clip(0, 63, qp + beta_offset)] << s``;
+- chroma: for each side ``c = qp + delta - o``, mapped through ``CHROMA_QP[min(63, c)]``
+  when ``c >= 0``, then ``max(0, c + o)``; ``qp = ((cP + cQ + 1) >> 1) - o``, and alpha
+  and beta as for luma.
+
+The tables are those of the standard's deblocking clause:
+
+========== =============================================================================
+Table      Values for index 0 to 63
+========== =============================================================================
+ALPHA      0 x8, 1 x13, 2 x6, 3 x4, 4 x3, 5 5 6 6 7 7 8 9 10 10 11 12 13 15 16 17 19 21
+           23 25 27 29 32 35 38 41 45 49 54 59
+BETA       0 x9, 1 x13, 2 x6, 3 x4, 4 4 5 5 5 6 6 7 8 8 9 10 11 12 13 14 15 16 17 18 19
+           20 21 22 23 23 24 24 25 25 26 27
+CHROMA_QP  the index up to 42, then 42 43 43 44 44 45 45 46 46 47 47 48 48 48 49 49 49
+           50 50 50 51 for 43 to 63
+========== =============================================================================
+
+Filters
+~~~~~~~
+
+A luma line reads four samples on each side (L3 to R3) and changes at most three. It
+chooses a strength from 0 to 4 from the flatness on each side, measured against beta,
+and from the step across the edge, measured against alpha. A chroma line reads three
+samples on each side and changes at most two. The equations are the standard's and
+are typed into the model and the lanes (``rtl/ilf_edge_luma_lane.sv``,
+``rtl/ilf_edge_chroma_lane.sv``). Each line decides on its own samples only.
+
+SAO
+~~~
+
+Each sample takes the SAO parameters of the CTU that contains the sample 4 below and 4
+to the right of it, in samples of its own component. This is the shift of SAO regions
+that AVS3 applies, so the block's output equals the standard's. Where that point lies
+outside the picture, the last CTU column or row is taken.
+
+- Band offset: the band is ``p >> (bd - 5)``, and the four bands from the signalled
+  first band, modulo 32, get the four offsets.
+- Edge offset: the category is ``sign(p - a) + sign(p - b)`` for the two neighbours in
+  the CTU's direction. Categories -2, -1, +1 and +2 get offsets 0 to 3. A sample with a
+  neighbour outside the picture is left unchanged.
+- Results are clipped to ``[0, 2^bd - 1]``.
+
+Processing order
+----------------
+
+Units arrive in raster order inside each CTU and CTUs in raster order. The block works
+in steps, one for each unit, in arrival order. A step filters one region of each pass,
+and the regions are placed so that everything a region needs is already final.
+
+A luma line changes at most three samples on each side of an edge and reads four, and
+edges are 8 apart. So a region 8 wide centred on an edge can be filtered from its own
+samples alone. Chroma edges are 8 chroma samples apart and a chroma line reads three,
+so 4-wide chroma regions centred on units' edges work the same way, reading one more
+column or row that no pass has changed.
+
+Regions of step (ux, uy), for the unit with luma origin (8ux, 8uy) and chroma origin
+(4ux, 4uy):
+
+======== ============================== ================================== ===========================
+Pass     Luma columns x rows            Chroma columns x rows              Edge filtered
+======== ============================== ================================== ===========================
+Vertical [8ux-4, 8ux+4) x [8uy, 8uy+8)  [4ux-2, 4ux+2) x [4uy, 4uy+4)      x = 8ux; chroma when ux even
+Horiz.   [8ux-4, 8ux+4) x [8uy-4,8uy+4) [4ux-2, 4ux+2) x [4uy-2, 4uy+2)    y = 8uy; chroma when uy even
+SAO      [8ux-5, 8ux+3) x [8uy-4,8uy+4) [4ux-4, 4ux) x [4uy-3, 4uy+1)      none
+======== ============================== ================================== ===========================
+
+Regions are cut by the picture. No edge is filtered at x = 0 or y = 0.
+
+- After the vertical pass, luma row 8uy+4 is final: the horizontal edges change rows
+  up to 3 away and this row is 4 from both. So the luma SAO region can reach row
+  8uy+3 in the step of row uy. Columns are not final until the horizontal pass of the
+  next step, so the luma SAO region ends one column short of the horizontal region.
+- A chroma row 2 below the unit row is changed by the next chroma edge, so the chroma
+  SAO region ends one row short. Columns lag one whole step instead, which keeps the
+  chroma SAO region aligned to 4.
+- The SAO regions of one step give exactly six output beats: four luma cells
+  (x = 8ux-5 and 8ux-1, y = 8uy-4 and 8uy) and one cell of each chroma component
+  (x = 4ux-4, y = 4uy-3). These are the output grids of the interface.
+
+Flush steps. After the last unit of each unit row in the picture's last CTU column the
+block runs a step at ux = W/8, which filters the horizontal edges of the last four
+luma columns (two chroma) and offsets the last five (four chroma). After the last unit
+row of the picture, each CTU of the last CTU row runs a row of steps at uy = H/8, and
+the last CTU a corner step, in the same way. A flush step has no unit and no vertical
+edge.
+
+What each step keeps
+~~~~~~~~~~~~~~~~~~~~
+
+Inside a CTU the step to the left is the previous step and the step above is 16 steps
+back. The window keeps, in registers:
+
+======================= =========================================================== ===============
+Store                   Contents                                                    Luma, chroma
+======================= =========================================================== ===============
+left samples            reconstructed columns 4 to 7 of the previous unit           4x8, 3x4 x2
+                        (chroma columns 1 to 3)
+left results            deblocked columns 6 and 7 of the previous horizontal        2x8, 3x4 x2
+                        region, and its vertical row 4 (chroma columns 1 to 3)
+vertical row store      rows 4 to 7 of each vertical region of the unit row above   4x128, 3x64 x2
+                        (chroma rows 1 to 3)
+deblocked row store     row 7 of each horizontal region of the unit row above       1x129, 2x64 x2
+                        (chroma rows 2 and 3), with the previous CTU's column 123
+above records           the 16 records of the unit row above in this CTU            16 x 94 bits
+left records            the 16 records of the previous CTU's last unit column        16 x 94 bits
+left top grades         grade and thresholds of the top edge's right half of the    17 x 49 bits
+                        previous unit, and of the previous CTU's last column
+======================= =========================================================== ===============
+
+Across CTU boundaries
+~~~~~~~~~~~~~~~~~~~~~
+
+A CTU's regions cover luma columns [128c-4, 128c+124) and the SAO region luma columns
+[128c-5, 128c+123). So the last four columns of CTU c are filtered, and its last five
+offset, with CTU c+1. Chroma defers four columns. The column stores carry them across:
+
+======================== ========================================================= ===== =====
+Column store word k      Contents                                                  Bits  Word
+======================== ========================================================= ===== =====
+luma, k = 0 to 127       reconstructed (124..127, k), vertical result (123, k),    62    k
+                         deblocked (123, k-4), sign of (123, k-4) against its
+                         left neighbour in CTU c's direction
+chroma, k = 0 to 63      reconstructed (61..63, k), deblocked (59..61, k-3)        60    64 x
+                                                                                           component + k
+======================== ========================================================= ===== =====
+
+Rows k-4 below 0 are the last four rows of the CTU row above. Column store words are
+written in the steps of the CTU's last unit column and read in the first unit column
+of the next CTU, unit row by unit row, so each word is read before it is written
+again.
+
+Across CTU rows the line buffers carry, for every column of the picture:
+
+- luma: rows 124 to 127 of each CTU row, as ``p3`` (row 124, final), ``p2``,
+  ``p1``, ``p0`` (rows 125 to 127, vertical results), and the sign of ``p3`` against its
+  upper neighbour in the direction of the CTU below;
+- chroma, per component: ``p2`` (row 61, final), ``p1``, ``p0`` (rows 62 and 63), and the
+  sign of ``p2`` against its upper neighbour likewise.
+
+Row 123 (chroma row 60) is not stored. Its only use below is as the upper neighbour
+of row 124 (61), and the stored sign stands for it, since the CTU below's direction is
+known from the second header beat. That beat also gives the CTU below's full
+parameters for chroma row 60, which takes them and is offset in this CTU row.
+
+A luma line-buffer word holds three columns (3 x 42 bits), so 128 columns per CTU do
+not fall on word boundaries. A word is written when its last column is final. The
+word that is unfinished at the end of a CTU's writes is held in a register, and the
+next CTU completes and writes it. Chroma words hold two columns of both components
+(4 x 32 bits) and fall on CTU boundaries.
+
+The column values that cross into the next CTU's line-buffer writes (luma column 123
+rows 124 to 127 and its ``p3`` sign, chroma columns 60 and 61 rows 61 to 63) wait in
+registers for the same reason.
+
+Memories
+--------
+
+======================== =============== ===== ==========================================
+Instance                 Macro           Count Use
+======================== =============== ===== ==========================================
+u_lbuf_luma_0 to 9       fakeram_256x128 10    luma line buffer: word w in macro w mod 10,
+                                               address w / 10
+u_lbuf_chroma_0 to 7     fakeram_256x128 8     chroma line buffer: word w in macro w mod
+                                               8, address w / 8
+u_edge_params            fakeram_256x64  1     QP and intra of the last unit row, 4 units
+                                               a word
+u_colstore_luma          fakeram7_128x64 1     luma column store
+u_colstore_chroma        fakeram7_128x64 1     chroma column store
+======================== =============== ===== ==========================================
+
+The luma line buffer holds 7680 columns in exactly 2560 words. The chroma line buffer
+holds 3840 chroma columns of both components in 1920 of its 2048 words, and the rest
+stay unused.
+Consecutive words are in different macros, so the horizontal pass reads the three or
+four words of its eight columns in one cycle. The read is one cycle: from the address
+register through the collar's input mux, the macro and the bank mux, to the
+horizontal pass's input register.
+
+Every macro is wrapped with its BIST collar (``sram_256x128``, ``sram_256x64``,
+``sram_128x64``). The collar's input mux is the only cell between the functional
+address register and the macro. Its comparator taps ``rd_out`` beside the functional
+load.
+
+Throughput
+----------
+
+An 8K60 picture is 7680 x 4320 luma samples, 518,400 units, 60 times a second: 31.1
+million units a second, or 32.2 cycles per unit at 1.0 GHz. The SAO pass offsets
+``LANES`` samples a cycle, and a unit has 96 samples, so a step needs 96 / ``LANES``
+cycles of SAO: 24 at four lanes. The vertical and horizontal passes need 16 lines
+each (8 luma, and 8 chroma where there are chroma edges), which ``LANES`` lanes filter
+in 4 cycles, and they overlap the SAO pass of the step before.
+
+Stalls come from three causes, each counted in a register: input that is late
+(``STALL_IN``), output back-pressure (``STALL_OUT``) and a pass waiting for a result of
+another (``STALL_ORDER``). Flush steps add one step per unit row at the right edge and
+one per unit column at the bottom edge, 0.3% of an 8K picture. The goal is 32 cycles
+per unit, stalls included, on the workload run. Three lanes would need exactly 32
+cycles without any stall, so ``LANES`` is 4.
+
+Clocking and reset
+------------------
+
+One clock, ``clk``, with no other domain and no synchronizer. It enters at the
+southwest corner. The clock tree is budgeted at 350 ps of insertion delay and 80 ps of
+skew at SS over every flop and macro clock pin. Clock gates are ``ICGx1`` cells behind
+the ``clock_gate`` wrapper, with ``test_mode`` on their test pin. The BIST controller's
+registers are gated while it is idle.
+
+``rst_n`` is registered once at the south edge and fanned out through registered
+copies (``ilf_reset``). Control registers take the synchronous reset and data
+registers have none. The reset must last 16 cycles: enough for the two register stages
+and for the pipelines, whose valid flags are cleared in the first cycle of the
+internal reset. The port outputs stay quiet for 4 cycles after the reset ends, while
+the copies settle.
+
+Test
+----
+
+- Full scan, twelve chains within 5% of each other. Flops are mapped to ``DFFHQNx1``,
+  swapped to ``SDFHx1`` after the floorplan and stitched by location after global
+  placement. ``SDFHx1`` has only ``QN``, so chains invert. No register has an
+  asynchronous reset.
+- ``scan_en`` selects shift and also blocks every SRAM write, so that capture cycles
+  can write and read the macros through the bank muxes. ``test_mode`` is 1 through scan
+  test and enables every clock gate. Both are 0 in ``func`` and ``bist``.
+- ``ilf_bist`` runs March C- on all 21 macros in parallel, with solid and checkerboard
+  backgrounds. The collars make the write data and the expected data from the
+  background, the polarity and the address, so only 14 control wires run to the
+  collars. The first March write comes 4 cycles after the collar select rises.
+- In ``func`` the collar select is held functional by case analysis on the select
+  register. ``bist`` and the flow's constraints leave it free, so the select, both
+  collar inputs and the 50 ps macro input hold are timed and repaired at speed.
+
+Timing budgets
+--------------
+
+Every figure is at SS, 0.63 V, 100 C, with 30 ps of setup uncertainty, 5% derate on
+cells and nets and 10% on the macros, whose Liberty is typical only. Figures that rest
+on the macro Liberty are estimates.
+
+- Luma line-buffer read: the macro's clock-to-output is 218 ps, 240 ps derated. With
+  30 ps of uncertainty and up to 60 ps of scan-flop setup, about 670 ps remain for the
+  ``rd_out`` wire (up to 85 um), the bank mux and the skew between the macro and the
+  capture register.
+- Ports: every input is registered at the boundary and every output leaves from a
+  register, so each budget covers one flop and a wire. ``fsw_ready`` alone feeds logic:
+  after the 550 ps budget and the uncertainty, 420 ps remain for the load enables of
+  the 188 output registers.
