@@ -1,0 +1,102 @@
+// Deblocking of one chroma line across an edge.
+module ilf_edge_chroma_lane import ilf_pkg::*; (
+  input logic clk,
+  input logic on,
+  input sample_t [7:0] line_in,
+  input logic [ALPHA_BITS-1:0] alpha,
+  input logic [BETA_BITS-1:0] beta,
+  output sample_t [7:0] line_out
+);
+
+  localparam int LATENCY = 2;
+  localparam int WIDE = 16;
+
+  function automatic logic close(logic [15:0] x, logic [15:0] y, logic [ALPHA_BITS-1:0] limit);
+    logic signed [WIDE-1:0] forward;
+    logic signed [WIDE-1:0] backward;
+    forward = $signed(x) - $signed(y) - $signed(WIDE'(limit));
+    backward = $signed(y) - $signed(x) - $signed(WIDE'(limit));
+    return forward < 0 && backward < 0;
+  endfunction
+
+  // Positions 0 and 7 carry luma only and pass through.
+  logic [15:0] l2, l1, l0, r0, r1, r2;   // zero-extended for the filter sums
+
+  always_comb begin
+    l2 = 16'(line_in[1]);
+    l1 = 16'(line_in[2]);
+    l0 = 16'(line_in[3]);
+    r0 = 16'(line_in[4]);
+    r1 = 16'(line_in[5]);
+    r2 = 16'(line_in[6]);
+  end
+
+  // SAMPLE DECISIONS
+  logic [ALPHA_BITS-1:0] beta_wide;
+  logic [ALPHA_BITS-1:0] flat_limit;   // beta / 4 + 1, for the inclusive tests
+  logic l_near, r_near, l_far, r_far;
+  logic l_flat, r_flat;
+  logic across;
+
+  always_comb begin
+    beta_wide = ALPHA_BITS'(beta);
+    flat_limit = ALPHA_BITS'(beta[BETA_BITS-1:2]) + 1'b1;
+    l_near = close(l1, l0, beta_wide);
+    r_near = close(r0, r1, beta_wide);
+    l_far = close(l2, l0, beta_wide);
+    r_far = close(r2, r0, beta_wide);
+    l_flat = close(l1, l0, flat_limit);
+    r_flat = close(r0, r1, flat_limit);
+    across = close(r0, l0, alpha);
+  end
+
+  // FILTER CANDIDATES
+  // The sums follow the AVS3 video standard (T/AI 109.2), deblocking filter clause.
+  logic [15:0] weak_l0, weak_r0;
+  logic [15:0] strong_l1, strong_r1;
+
+  always_comb begin
+    weak_l0 = l1 * 16'd3 + l0 * 16'd10 + r0 * 16'd3 + 16'd8;
+    weak_r0 = r1 * 16'd3 + r0 * 16'd10 + l0 * 16'd3 + 16'd8;
+    strong_l1 = l2 * 16'd3 + l1 * 16'd8 + l0 * 16'd3 + r0 * 16'd2 + 16'd8;
+    strong_r1 = r2 * 16'd3 + r1 * 16'd8 + r0 * 16'd3 + l0 * 16'd2 + 16'd8;
+  end
+
+  logic on_1;
+  sample_t [7:0] line_1;
+  logic weak_1;
+  logic strong_1;
+  sample_t weak_l0_1, weak_r0_1;
+  sample_t strong_l1_1, strong_r1_1;
+
+  always_ff @(posedge clk) begin
+    on_1 <= on;
+    line_1 <= line_in;
+    weak_1 <= l_near && r_near;
+    strong_1 <= l_far && r_far && r_flat && l_flat && across;
+    weak_l0_1 <= weak_l0[13:4];
+    weak_r0_1 <= weak_r0[13:4];
+    strong_l1_1 <= strong_l1[13:4];
+    strong_r1_1 <= strong_r1[13:4];
+  end
+
+  // SELECT
+  sample_t [7:0] filtered;
+
+  always_comb begin
+    filtered = line_1;
+    if (on_1 && weak_1) begin
+      filtered[3] = weak_l0_1;
+      filtered[4] = weak_r0_1;
+      if (strong_1) begin
+        filtered[2] = strong_l1_1;
+        filtered[5] = strong_r1_1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_out <= filtered;
+  end
+
+endmodule
