@@ -1,0 +1,962 @@
+// Vertical and horizontal pass of one step, with the stores that carry samples between steps.
+module ilf_deblock import ilf_pkg::*; (
+  input  logic clk,
+  input  logic rst,
+  input  pic_cfg_t cfg,
+
+  // STEP
+  input  logic step_valid,
+  output logic step_take,
+  input  logic [9:0] step_ux,
+  input  logic [9:0] step_uy,
+  input  logic [4:0] step_lx,
+  input  logic [4:0] step_ly,
+  input  logic step_unit,
+  input  logic step_flush_right,
+  input  logic step_flush_bottom,
+  input  logic step_last,
+  input  logic step_not_left,
+  input  logic step_not_top,
+  input  logic step_last_column,
+  input  logic step_last_row,
+  input  sao_param_t [2:0] step_own,
+  input  sao_param_t [2:0] step_below,
+  input  sao_param_t step_prev_own_y,
+  input  sao_param_t step_prev_below_y,
+  input  record_t step_record,
+  input  sample_t [7:0][7:0] unit_luma,
+  input  sample_t [1:0][3:0][3:0] unit_chroma,
+  output logic unit_release,
+  output logic idle,
+
+  // HANDOFF TO THE OFFSET STAGE
+  output logic hand_valid,
+  input  logic hand_ready,
+  output sample_t [9:0][9:0] window,               // luma rows 8uy-5.., columns 8ux-6..
+  output sample_t [1:0][5:0][5:0] window_chroma,   // rows 4uy-4.., columns 4ux-5..
+  output logic [7:0][1:0] top_sign,
+  output logic [7:0][1:0] left_sign,
+  output logic [1:0][3:0][1:0] top_sign_chroma,
+  output logic top_signs_on,
+  output logic left_signs_on,
+  output logic below_row_chroma,                   // chroma row 60 takes the parameters below
+  output logic [9:0] hand_ux,
+  output logic [9:0] hand_uy,
+  output logic hand_flush_right,
+  output logic hand_flush_bottom,
+  output logic hand_last,
+  output sao_param_t [2:0] hand_own,
+  output sao_param_t [2:0] hand_below,
+  output sao_param_t hand_prev_own_y,
+
+  // MEMORIES
+  output logic [9:0] lbl_ce,
+  output logic [9:0] lbl_we,
+  output logic [9:0][7:0] lbl_addr,
+  output logic [9:0][127:0] lbl_wdata,
+  input  logic [9:0][127:0] lbl_rdata,
+  output logic [7:0] lbc_ce,
+  output logic [7:0] lbc_we,
+  output logic [7:0][7:0] lbc_addr,
+  output logic [7:0][127:0] lbc_wdata,
+  input  logic [7:0][127:0] lbc_rdata,
+  output logic ep_ce,
+  output logic ep_we,
+  output logic [7:0] ep_addr,
+  output logic [63:0] ep_wdata,
+  input  logic [63:0] ep_rdata,
+  output logic csl_ce,
+  output logic csl_we,
+  output logic [6:0] csl_addr,
+  output logic [63:0] csl_wdata,
+  input  logic [63:0] csl_rdata,
+  output logic csc_ce,
+  output logic csc_we,
+  output logic [6:0] csc_addr,
+  output logic [63:0] csc_wdata,
+  input  logic [63:0] csc_rdata
+);
+
+  // SCHEDULE
+  // Cycle t of a step, counted from the cycle after the take. The offsets follow from LATENCY 4 of
+  // ilf_bs and LATENCY 2 of ilf_edge, and from reads that return two cycles after their op.
+  localparam logic [4:0] T_LBUF_READ = 5'd2;
+  localparam logic [4:0] T_VERTICAL_GRADE = 5'd5;
+  localparam logic [4:0] T_HORIZONTAL_GRADE = 5'd7;
+  localparam logic [4:0] T_LINES = 5'd8;           // first lane input built
+  localparam logic [4:0] T_RESULTS = 5'd11;        // first lane output taken
+  localparam logic [4:0] T_SIGNS = 5'd19;          // signs of the written words taken
+  localparam logic [4:0] T_WRITE = 5'd20;
+  localparam logic [4:0] T_END = 5'd20;
+  localparam logic [4:0] T_END_LBUF = 5'd23;       // after three line-buffer writes
+  localparam logic [4:0] T_END_STORE = 5'd28;      // after eight column-store writes
+
+  typedef struct packed {
+    logic intra;
+    logic l0_used;
+    logic [3:0] l0_id;
+    logic l1_used;
+    logic [3:0] l1_id;
+    logic [MV_BITS-1:0] mv0_x;
+    logic [MV_BITS-1:0] mv0_y;
+    logic [MV_BITS-1:0] mv1_x;
+    logic [MV_BITS-1:0] mv1_y;
+    logic [QP_BITS-1:0] qp;
+  } neighbor_t;
+
+  typedef struct packed {
+    logic [ALPHA_BITS-1:0] alpha_y;
+    logic [BETA_BITS-1:0] beta_y;
+    logic [ALPHA_BITS-1:0] alpha_cb;
+    logic [BETA_BITS-1:0] beta_cb;
+    logic [ALPHA_BITS-1:0] alpha_cr;
+    logic [BETA_BITS-1:0] beta_cr;
+  } thresholds_t;
+
+  typedef struct packed {
+    logic [1:0] luma_on;
+    logic [1:0] chroma_on;
+    thresholds_t limits;
+  } grade_t;
+
+  typedef struct packed {
+    logic luma_on;
+    logic chroma_on;
+    thresholds_t limits;
+  } half_grade_t;
+
+  function automatic neighbor_t neighbor_of(record_t r);
+    neighbor_t n;
+    n.intra = r.intra;
+    n.l0_used = r.l0_used;
+    n.l0_id = r.l0_id;
+    n.l1_used = r.l1_used;
+    n.l1_id = r.l1_id;
+    n.mv0_x = r.mv0_x;
+    n.mv0_y = r.mv0_y;
+    n.mv1_x = r.mv1_x;
+    n.mv1_y = r.mv1_y;
+    n.qp = r.qp;
+    return n;
+  endfunction
+
+  function automatic record_t record_of(neighbor_t n);
+    record_t r;
+    r = '0;
+    r.intra = n.intra;
+    r.l0_used = n.l0_used;
+    r.l0_id = n.l0_id;
+    r.l1_used = n.l1_used;
+    r.l1_id = n.l1_id;
+    r.mv0_x = n.mv0_x;
+    r.mv0_y = n.mv0_y;
+    r.mv1_x = n.mv1_x;
+    r.mv1_y = n.mv1_y;
+    r.qp = n.qp;
+    return r;
+  endfunction
+
+  // Directions as one-hot {EO 45, EO 135, EO 90, EO 0}, decoded at the take.
+  function automatic logic [3:0] direction_of(logic [2:0] kind);
+    return {kind == SAO_EO_45, kind == SAO_EO_135, kind == SAO_EO_90, kind == SAO_EO_0};
+  endfunction
+
+  function automatic logic [1:0] upper_sign(logic [3:0] direction, sample_t p, sample_t left, sample_t middle,
+                                            sample_t right);
+    return ({2{direction[1]}} & sao_sign(p, middle)) | ({2{direction[2]}} & sao_sign(p, left))
+         | ({2{direction[3]}} & sao_sign(p, right));
+  endfunction
+
+  // STEP REGISTERS
+  logic active;
+  logic [4:0] t;
+  logic [4:0] t_end;
+  logic [9:0] ux;
+  logic [9:0] uy;
+  logic [4:0] lx;
+  logic [4:0] ly;
+  logic unit;
+  logic flush_right;
+  logic flush_bottom;
+  logic last;
+  sao_param_t [2:0] own;
+  sao_param_t [2:0] below;
+  sao_param_t prev_own_y;
+  record_t record;
+  logic [15:0] lx_select;              // one-hot write selects of the column-indexed stores
+  logic [15:0] ly_select;
+  logic [3:0] own_direction;           // luma
+  logic [2:0][3:0] below_direction;
+  logic [3:0] prev_below_direction;    // luma
+  logic from_store;                    // first unit column after another CTU: left data from the column store
+  logic to_store;                      // last unit column before another CTU
+  logic lbuf_read;                     // first unit row below another CTU row
+  logic lbuf_write;                    // last unit row above another CTU row
+  logic overflow;                      // column-store words past the CTU row, in the bottom flush row
+
+  logic hand;
+  logic at_end;                        // t has reached t_end
+  logic [4:0] t_next;
+
+  assign step_take = step_valid && !active;
+  assign idle = !active;
+  assign hand_valid = active && at_end;
+  assign hand = hand_valid && hand_ready;
+  assign t_next = step_take ? 5'd0 : active && !at_end && !hand ? t + 5'd1 : t;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      t <= 5'd0;
+      at_end <= 1'b0;
+    end else begin
+      active <= step_take || (active && !hand);
+      t <= t_next;
+      at_end <= !step_take && active && !hand && (at_end || t_next == t_end);
+    end
+  end
+
+  // Decodes of t are registered one cycle ahead, since each enables or selects wide register groups.
+  logic first;                         // t = 0
+  logic at_1;
+  logic at_2;
+  logic at_vertical_grade;
+  logic at_horizontal_grade;
+  logic at_results;
+  logic at_signs;
+  logic at_lbuf_read;
+  logic store_reading;                 // column-store ops of reads, t = 0 .. 7
+  logic capturing;                     // column-store words back, t = 2 .. 9
+  logic lining;
+  logic resulting;
+  logic lbuf_writing;
+  logic store_writing;
+  logic [2:0] capture_index;
+  logic [2:0] line_slot;
+  logic [2:0] result_slot;
+  logic [2:0] write_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first <= 1'b0;
+      at_1 <= 1'b0;
+      at_2 <= 1'b0;
+      at_vertical_grade <= 1'b0;
+      at_horizontal_grade <= 1'b0;
+      at_results <= 1'b0;
+      at_signs <= 1'b0;
+      at_lbuf_read <= 1'b0;
+      store_reading <= 1'b0;
+      capturing <= 1'b0;
+      lining <= 1'b0;
+      resulting <= 1'b0;
+      lbuf_writing <= 1'b0;
+      store_writing <= 1'b0;
+    end else begin
+      first <= step_take;
+      at_1 <= !step_take && first;
+      at_2 <= !step_take && at_1;
+      at_vertical_grade <= !step_take && active && !hand && t_next == T_VERTICAL_GRADE;
+      at_horizontal_grade <= !step_take && active && !hand && t_next == T_HORIZONTAL_GRADE;
+      at_results <= !step_take && active && !hand && t_next == T_RESULTS;
+      at_signs <= !step_take && active && !hand && t_next == T_SIGNS;
+      at_lbuf_read <= !step_take && active && !hand && t_next == T_LBUF_READ;
+      store_reading <= step_take || (active && !hand && t_next <= 5'd7);
+      capturing <= !step_take && active && !hand && t_next >= 5'd2 && t_next <= 5'd9;
+      lining <= !step_take && active && !hand && t_next >= T_LINES && t_next < T_LINES + 5'd8;
+      resulting <= !step_take && active && !hand && t_next >= T_RESULTS && t_next < T_RESULTS + 5'd8;
+      lbuf_writing <= !step_take && active && !hand && t_next >= T_WRITE && t_next < T_WRITE + 5'd3;
+      store_writing <= !step_take && active && !hand && t_next >= T_WRITE && t_next < T_WRITE + 5'd8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_index <= 3'(t_next - 5'd2);
+    line_slot <= 3'(t_next - T_LINES);
+    result_slot <= 3'(t_next - T_RESULTS);
+    write_index <= 3'(t_next - T_WRITE);
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_take) begin
+      ux <= step_ux;
+      uy <= step_uy;
+      lx <= step_lx;
+      ly <= step_ly;
+      unit <= step_unit;
+      flush_right <= step_flush_right;
+      flush_bottom <= step_flush_bottom;
+      last <= step_last;
+      own <= step_own;
+      below <= step_below;
+      prev_own_y <= step_prev_own_y;
+      record <= step_record;
+      own_direction <= direction_of(step_own[0].kind);
+      lx_select <= 16'(1) << step_lx[3:0];
+      ly_select <= 16'(1) << step_ly[3:0];
+      for (int comp = 0; comp < 3; comp++)
+        below_direction[comp] <= direction_of(step_below[comp].kind);
+      prev_below_direction <= direction_of(step_prev_below_y.kind);
+      from_store <= step_lx == 5'd0 && step_not_left;
+      to_store <= step_lx == 5'd15 && !step_last_column;
+      lbuf_read <= step_ly == 5'd0 && step_not_top;
+      lbuf_write <= step_ly == 5'd15 && !step_last_row;
+      overflow <= step_ly[4];
+      if (step_lx == 5'd15 && !step_last_column)
+        t_end <= T_END_STORE;
+      else if (step_ly == 5'd15 && !step_last_row)
+        t_end <= T_END_LBUF;
+      else
+        t_end <= T_END;
+    end
+  end
+
+  // RECORDS
+  neighbor_t above_store [16];
+  neighbor_t left_store [16];
+  neighbor_t previous;
+  neighbor_t above;
+
+  always_ff @(posedge clk) begin
+    if (first) begin
+      above <= above_store[lx[3:0]];
+      if (unit) begin
+        for (int i = 0; i < 16; i++)
+          if (lx_select[i])
+            above_store[i] <= neighbor_of(record);
+        previous <= neighbor_of(record);
+        if (to_store)
+          for (int i = 0; i < 16; i++)
+            if (ly_select[i])
+              left_store[i] <= neighbor_of(record);
+      end
+    end
+  end
+
+  // EDGE PARAMETERS
+  logic [2:0][7:0] edge_acc;
+  record_t top_record;
+
+  always_comb begin
+    top_record = '0;
+    top_record.intra = ep_rdata[16 * ux[1:0]];
+    top_record.qp = ep_rdata[16 * ux[1:0] + 1 +: QP_BITS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ep_ce <= 1'b0;
+      ep_we <= 1'b0;
+    end else begin
+      ep_ce <= 1'b0;
+      ep_we <= 1'b0;
+      if (first && unit && lbuf_read) begin
+        ep_ce <= 1'b1;
+      end
+      if (first && unit && lbuf_write
+          && (ux[1:0] == 2'd3 || ux == 10'(cfg.width >> 3) - 10'd1)) begin
+        ep_ce <= 1'b1;
+        ep_we <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first) begin
+      ep_addr <= ux[9:2];
+      for (int u = 0; u < 4; u++) begin
+        if (u == 32'(ux[1:0]) || u == 3)
+          ep_wdata[16 * u +: 16] <= {8'b0, record.qp, record.intra};
+        else
+          ep_wdata[16 * u +: 16] <= {8'b0, edge_acc[u % 3]};
+      end
+      if (lbuf_write && ux[1:0] != 2'd3)
+        edge_acc[ux[1:0]] <= {record.qp, record.intra};
+    end
+  end
+
+  // GRADES
+  record_t bs_p;
+  record_t bs_q;                       // a copy of the record, away from the fan-out into the stores
+  logic bs_horizontal;
+  logic bs_top;
+  logic bs_exists;
+  logic bs_grid;
+  logic [1:0] bs_luma_on;
+  logic [1:0] bs_chroma_on;
+  thresholds_t bs_limits;
+
+  always_ff @(posedge clk) begin
+    if (first) begin
+      bs_p <= record_of(from_store ? left_store[ly[3:0]] : previous);
+      bs_q <= record;
+      bs_horizontal <= 1'b0;
+      bs_top <= 1'b0;
+      bs_exists <= unit && ux != 10'd0;
+      bs_grid <= !ux[0];
+    end else if (at_2) begin
+      bs_p <= lbuf_read ? top_record : record_of(above);
+      bs_horizontal <= 1'b1;
+      bs_top <= lbuf_read;
+      bs_exists <= unit && uy != 10'd0;
+      bs_grid <= !uy[0];
+    end
+  end
+
+  ilf_bs u_bs (
+    .clk(clk),
+    .p_rec(bs_p),
+    .q_rec(bs_q),
+    .horizontal(bs_horizontal),
+    .use_top_motion(bs_top),
+    .edge_exists(bs_exists),
+    .chroma_grid(bs_grid),
+    .cfg(cfg),
+    .luma_on(bs_luma_on),
+    .chroma_on(bs_chroma_on),
+    .alpha_y(bs_limits.alpha_y),
+    .beta_y(bs_limits.beta_y),
+    .alpha_cb(bs_limits.alpha_cb),
+    .beta_cb(bs_limits.beta_cb),
+    .alpha_cr(bs_limits.alpha_cr),
+    .beta_cr(bs_limits.beta_cr)
+  );
+
+  grade_t vertical_grade;
+  grade_t horizontal_grade;
+  half_grade_t left_grade;              // left four columns of the horizontal region
+  half_grade_t previous_grade;
+  half_grade_t left_grade_store [16];
+  half_grade_t right_grade;
+
+  assign right_grade = '{luma_on: horizontal_grade.luma_on[1], chroma_on: horizontal_grade.chroma_on[1],
+                         limits: horizontal_grade.limits};
+
+  always_ff @(posedge clk) begin
+    if (at_vertical_grade)
+      vertical_grade <= '{luma_on: bs_luma_on, chroma_on: bs_chroma_on, limits: bs_limits};
+    if (at_horizontal_grade)
+      horizontal_grade <= '{luma_on: bs_luma_on, chroma_on: bs_chroma_on, limits: bs_limits};
+    if (first) begin
+      if (flush_bottom)
+        left_grade <= '0;
+      else if (from_store)
+        left_grade <= left_grade_store[ly[3:0]];
+      else
+        left_grade <= previous_grade;
+    end
+    if (hand) begin
+      previous_grade <= right_grade;
+      if (to_store && !flush_bottom)
+        for (int i = 0; i < 16; i++)
+          if (ly_select[i])
+            left_grade_store[i] <= right_grade;
+    end
+  end
+
+  // LINE BUFFERS
+  logic [7:0][41:0] lbuf_luma_entry;
+  logic [1:0][3:0][31:0] lbuf_chroma_entry;
+  logic [8:0][41:0] lbuf_luma;
+  logic [1:0][7:0][31:0] lbuf_chroma;
+
+  ilf_linebuf u_linebuf (
+    .clk(clk),
+    .rst(rst),
+    .ux(ux),
+    .start(first),
+    .start_read(lbuf_read),
+    .start_write(lbuf_write),
+    .read(at_lbuf_read && lbuf_read),
+    .write(lbuf_writing && lbuf_write),
+    .write_slot(write_index[1:0]),
+    .flush_right(flush_right),
+    .luma_entry(lbuf_luma_entry),
+    .chroma_entry(lbuf_chroma_entry),
+    .luma_column(lbuf_luma),
+    .chroma_column(lbuf_chroma),
+    .lbl_ce(lbl_ce),
+    .lbl_we(lbl_we),
+    .lbl_addr(lbl_addr),
+    .lbl_wdata(lbl_wdata),
+    .lbl_rdata(lbl_rdata),
+    .lbc_ce(lbc_ce),
+    .lbc_we(lbc_we),
+    .lbc_addr(lbc_addr),
+    .lbc_wdata(lbc_wdata),
+    .lbc_rdata(lbc_rdata)
+  );
+
+  // ROW STORES
+  sample_t [3:0][7:0] vertical_rows [16];          // rows 4 to 7 of each vertical region
+  sample_t [3:0][3:0] vertical_rows_edge;          // right flush column, four luma columns
+  sample_t [1:0][2:0][3:0] vertical_rows_chroma [16];
+  sample_t [1:0][2:0][1:0] vertical_rows_chroma_edge;
+  sample_t [7:0] deblocked_row [16];               // row 7 of each horizontal region
+  sample_t [3:0] deblocked_row_edge;
+  sample_t [1:0][1:0][3:0] deblocked_rows_chroma [16];
+  sample_t [1:0][1:0][1:0] deblocked_rows_chroma_edge;
+
+  sample_t [3:0][7:0] above_rows;                  // rows 8uy-4 .. 8uy-1
+  sample_t [1:0][2:0][3:0] above_rows_chroma;      // rows 4uy-3 .. 4uy-1
+  sample_t [7:0] top_row;                          // row 8uy-5
+  sample_t [1:0][1:0][3:0] top_rows_chroma;        // rows 4uy-4, 4uy-3
+
+  sample_t [7:0][7:0] vertical_out;                // [row][column], columns 8ux-4 ..
+  sample_t [1:0][3:0][3:0] vertical_out_chroma;    // columns 4ux-2 ..
+  sample_t [7:0][7:0] horizontal_out;              // rows 8uy-4 ..
+  sample_t [1:0][3:0][3:0] horizontal_out_chroma;  // rows 4uy-2 ..
+
+  always_ff @(posedge clk) begin
+    if (first) begin
+      if (lx[4]) begin
+        for (int r = 0; r < 4; r++)
+          above_rows[r] <= {40'b0, vertical_rows_edge[r]};
+        for (int comp = 0; comp < 2; comp++)
+          for (int r = 0; r < 3; r++)
+            above_rows_chroma[comp][r] <= {20'b0, vertical_rows_chroma_edge[comp][r]};
+        top_row <= {40'b0, deblocked_row_edge};
+        for (int comp = 0; comp < 2; comp++)
+          for (int r = 0; r < 2; r++)
+            top_rows_chroma[comp][r] <= {20'b0, deblocked_rows_chroma_edge[comp][r]};
+      end else begin
+        above_rows <= vertical_rows[lx[3:0]];
+        above_rows_chroma <= vertical_rows_chroma[lx[3:0]];
+        top_row <= deblocked_row[lx[3:0]];
+        top_rows_chroma <= deblocked_rows_chroma[lx[3:0]];
+      end
+    end
+
+    if (hand) begin
+      if (lx[4]) begin
+        for (int r = 0; r < 4; r++)
+          vertical_rows_edge[r] <= vertical_out[4 + r][3:0];
+        for (int comp = 0; comp < 2; comp++)
+          for (int r = 0; r < 3; r++)
+            vertical_rows_chroma_edge[comp][r] <= vertical_out_chroma[comp][1 + r][1:0];
+        deblocked_row_edge <= horizontal_out[7][3:0];
+        for (int comp = 0; comp < 2; comp++)
+          for (int r = 0; r < 2; r++)
+            deblocked_rows_chroma_edge[comp][r] <= horizontal_out_chroma[comp][2 + r][1:0];
+      end else begin
+        for (int i = 0; i < 16; i++) begin
+          if (lx_select[i]) begin
+            vertical_rows[i] <= vertical_out[7:4];
+            for (int comp = 0; comp < 2; comp++)
+              vertical_rows_chroma[i][comp] <= vertical_out_chroma[comp][3:1];
+            deblocked_row[i] <= horizontal_out[7];
+            for (int comp = 0; comp < 2; comp++)
+              deblocked_rows_chroma[i][comp] <= horizontal_out_chroma[comp][3:2];
+          end
+        end
+      end
+    end
+  end
+
+  // Rows above the horizontal edge, from the line buffer in a CTU row's first unit row.
+  sample_t [3:0][7:0] above_h;
+  sample_t [1:0][2:0][3:0] above_h_chroma;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int r = 0; r < 4; r++)
+        above_h[r][c] = lbuf_read ? lbuf_luma[c + 1][30 - 10 * r +: 10] : above_rows[r][c];
+    end
+    for (int comp = 0; comp < 2; comp++) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int r = 0; r < 3; r++)
+          above_h_chroma[comp][r][c] = lbuf_read ? lbuf_chroma[comp][4 + c][20 - 10 * r +: 10]
+                                                 : above_rows_chroma[comp][r][c];
+      end
+    end
+  end
+
+  // LEFT DATA
+  sample_t [7:0][3:0] left_recon;                  // columns 8ux-4 .. 8ux-1, rows 8uy ..
+  sample_t [1:0][3:0][2:0] left_recon_chroma;      // columns 4ux-3 .. 4ux-1
+  sample_t [7:0][1:0] left_deblocked;              // columns 8ux-6, 8ux-5, rows 8uy-4 ..
+  sample_t [1:0] left_row4;                        // row 8uy+4
+  sample_t [1:0] left_top;                         // row 8uy-5
+  sample_t [2:0] left_lower;                       // column 8ux-5, rows 8uy+5 .. 8uy+7
+  logic [7:0][1:0] left_sign_store;                // column 8ux-5 against its left neighbour
+  sample_t [1:0][3:0][2:0] left_deblocked_chroma;  // columns 4ux-5 .. 4ux-3, rows 4uy-2 ..
+  sample_t [1:0][1:0][2:0] left_top_chroma;        // rows 4uy-4, 4uy-3
+  sample_t [1:0][1:0][1:0] left_lower_chroma;      // [component][row 4uy+2, 4uy+3][column 4ux-4, 4ux-3]
+
+  // CTU crossing
+  sample_t column_top;                             // deblocked column 123 of the previous word group
+  sample_t [1:0][1:0][2:0] column_top_chroma;
+  sample_t [1:0][1:0][1:0] carry_chroma;           // columns 60, 61 rows 62, 63 of the previous CTU
+  logic [1:0] carry_sign;                          // column 123 row 124 against row 123, EO 90 or 135
+  logic [3:0][11:0] luma_overflow;                 // {deblocked, sign} of words 128 .. 131
+  logic [1:0][1:0][29:0] chroma_overflow;          // deblocked of words 64, 65 per component
+  sample_t [1:0] corner_chroma;                    // column 59 row 61, before the row below overwrites it
+
+  logic [61:0] luma_read;
+  logic [59:0] chroma_read;
+  logic read_comp;
+
+  always_comb begin
+    read_comp = capture_index[2];
+    if (overflow)
+      luma_read = {luma_overflow[capture_index[1:0]][1:0], luma_overflow[capture_index[1:0]][11:2], 50'b0};
+    else
+      luma_read = csl_rdata[61:0];
+    if (overflow)
+      chroma_read = {chroma_overflow[read_comp][capture_index[0]], 30'b0};
+    else
+      chroma_read = csc_rdata[59:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (at_1 && from_store) begin
+      left_top[1] <= column_top;
+      left_top_chroma <= column_top_chroma;
+      left_lower_chroma <= carry_chroma;
+    end
+
+    if (capturing && from_store) begin
+      left_recon[capture_index] <= luma_read[39:0];
+      left_deblocked[capture_index][1] <= luma_read[59:50];
+      left_sign_store[capture_index] <= luma_read[61:60];
+      if (capture_index == 3'd4)
+        left_row4[1] <= luma_read[49:40];
+      if (capture_index >= 3'd5)
+        left_lower[capture_index - 3'd5] <= luma_read[49:40];
+      if (capture_index == 3'd7)
+        column_top <= luma_read[59:50];
+      left_recon_chroma[read_comp][capture_index[1:0]] <= chroma_read[29:0];
+      left_deblocked_chroma[read_comp][capture_index[1:0]] <= chroma_read[59:30];
+      if (capture_index[1])
+        column_top_chroma[read_comp][capture_index[0]] <= chroma_read[59:30];
+    end
+
+    if (at_results) begin
+      for (int r = 0; r < 8; r++)
+        left_recon[r] <= unit_luma[r][7:4];
+      for (int comp = 0; comp < 2; comp++)
+        for (int r = 0; r < 4; r++)
+          left_recon_chroma[comp][r] <= unit_chroma[comp][r][3:1];
+    end
+
+    if (hand) begin
+      for (int r = 0; r < 8; r++)
+        left_deblocked[r] <= horizontal_out[r][7:6];
+      left_row4 <= vertical_out[4][7:6];
+      left_top <= top_row[7:6];
+      for (int r = 0; r < 3; r++)
+        left_lower[r] <= vertical_out[5 + r][7];
+      for (int comp = 0; comp < 2; comp++) begin
+        for (int r = 0; r < 4; r++)
+          left_deblocked_chroma[comp][r] <= horizontal_out_chroma[comp][r][3:1];
+        for (int r = 0; r < 2; r++) begin
+          left_top_chroma[comp][r] <= top_rows_chroma[comp][r][3:1];
+          left_lower_chroma[comp][r] <= vertical_out_chroma[comp][2 + r][3:2];
+        end
+      end
+    end
+  end
+
+  assign unit_release = at_results && unit;
+
+  // LANES
+  logic [3:0] lane_chroma;
+  logic [3:0] lane_on;
+  sample_t [3:0][7:0] lane_line;
+  logic [3:0][ALPHA_BITS-1:0] lane_alpha;
+  logic [3:0][BETA_BITS-1:0] lane_beta;
+  sample_t [3:0][7:0] lane_out;
+
+  function automatic logic [ALPHA_BITS-1:0] alpha_of(thresholds_t limits, int comp);
+    return comp == 0 ? limits.alpha_y : comp == 1 ? limits.alpha_cb : limits.alpha_cr;
+  endfunction
+
+  function automatic logic [BETA_BITS-1:0] beta_of(thresholds_t limits, int comp);
+    return comp == 0 ? limits.beta_y : comp == 1 ? limits.beta_cb : limits.beta_cr;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (lining) begin
+      for (int l = 0; l < 4; l++) begin
+        lane_line[l] <= '0;
+        case (line_slot)
+          3'd0, 3'd3: begin
+            int r;
+            r = line_slot == 3'd0 ? l : 4 + l;
+            lane_chroma[l] <= 1'b0;
+            lane_on[l] <= vertical_grade.luma_on[r / 4];
+            lane_alpha[l] <= vertical_grade.limits.alpha_y;
+            lane_beta[l] <= vertical_grade.limits.beta_y;
+            for (int c = 0; c < 4; c++) begin
+              lane_line[l][c] <= left_recon[r][c];
+              lane_line[l][4 + c] <= unit_luma[r][c];
+            end
+          end
+          3'd1, 3'd2: begin
+            int comp;
+            comp = line_slot == 3'd1 ? 0 : 1;
+            lane_chroma[l] <= 1'b1;
+            lane_on[l] <= vertical_grade.chroma_on[l / 2];
+            lane_alpha[l] <= alpha_of(vertical_grade.limits, comp + 1);
+            lane_beta[l] <= beta_of(vertical_grade.limits, comp + 1);
+            for (int c = 0; c < 3; c++) begin
+              lane_line[l][1 + c] <= left_recon_chroma[comp][l][c];
+              lane_line[l][4 + c] <= unit_chroma[comp][l][c];
+            end
+          end
+          3'd4, 3'd5: begin
+            int c;
+            c = line_slot == 3'd4 ? l : 4 + l;
+            lane_chroma[l] <= 1'b0;
+            if (line_slot == 3'd4) begin
+              lane_on[l] <= left_grade.luma_on;
+              lane_alpha[l] <= left_grade.limits.alpha_y;
+              lane_beta[l] <= left_grade.limits.beta_y;
+            end else begin
+              lane_on[l] <= horizontal_grade.luma_on[0];
+              lane_alpha[l] <= horizontal_grade.limits.alpha_y;
+              lane_beta[l] <= horizontal_grade.limits.beta_y;
+            end
+            for (int r = 0; r < 4; r++) begin
+              lane_line[l][r] <= above_h[r][c];
+              lane_line[l][4 + r] <= vertical_out[r][c];
+            end
+          end
+          default: begin
+            int comp;
+            comp = line_slot == 3'd6 ? 0 : 1;
+            lane_chroma[l] <= 1'b1;
+            if (l < 2) begin
+              lane_on[l] <= left_grade.chroma_on;
+              lane_alpha[l] <= alpha_of(left_grade.limits, comp + 1);
+              lane_beta[l] <= beta_of(left_grade.limits, comp + 1);
+            end else begin
+              lane_on[l] <= horizontal_grade.chroma_on[0];
+              lane_alpha[l] <= alpha_of(horizontal_grade.limits, comp + 1);
+              lane_beta[l] <= beta_of(horizontal_grade.limits, comp + 1);
+            end
+            for (int r = 0; r < 3; r++) begin
+              lane_line[l][1 + r] <= above_h_chroma[comp][r][l];
+              lane_line[l][4 + r] <= vertical_out_chroma[comp][r][l];
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  ilf_edge #(.LANES(4)) u_edge (
+    .clk(clk),
+    .chroma(lane_chroma),
+    .on(lane_on),
+    .line_in(lane_line),
+    .alpha(lane_alpha),
+    .beta(lane_beta),
+    .line_out(lane_out)
+  );
+
+  always_ff @(posedge clk) begin
+    if (resulting) begin
+      for (int l = 0; l < 4; l++) begin
+        case (result_slot)
+          3'd0: vertical_out[l] <= lane_out[l];
+          3'd3: vertical_out[4 + l] <= lane_out[l];
+          3'd1: vertical_out_chroma[0][l] <= lane_out[l][5:2];
+          3'd2: vertical_out_chroma[1][l] <= lane_out[l][5:2];
+          3'd4, 3'd5: begin
+            for (int r = 0; r < 8; r++)
+              horizontal_out[r][4 * 32'(result_slot[0]) + l] <= lane_out[l][r];
+          end
+          default: begin
+            for (int r = 0; r < 4; r++)
+              horizontal_out_chroma[result_slot[0]][r][l] <= lane_out[l][2 + r];
+          end
+        endcase
+      end
+    end
+  end
+
+  // WINDOW
+  always_comb begin
+    window[0][1:0] = left_top;
+    window[0][9:2] = top_row;
+    for (int r = 0; r < 8; r++) begin
+      window[1 + r][1:0] = left_deblocked[r];
+      window[1 + r][9:2] = horizontal_out[r];
+    end
+    window[9][1:0] = left_row4;
+    window[9][9:2] = vertical_out[4];
+
+    for (int comp = 0; comp < 2; comp++) begin
+      for (int c = 0; c < 3; c++) begin
+        window_chroma[comp][0][c] = left_top_chroma[comp][0][c];
+        window_chroma[comp][0][3 + c] = top_rows_chroma[comp][0][c];
+        window_chroma[comp][1][c] = left_top_chroma[comp][1][c];
+        window_chroma[comp][1][3 + c] = top_rows_chroma[comp][1][c];
+        for (int r = 0; r < 4; r++) begin
+          window_chroma[comp][2 + r][c] = left_deblocked_chroma[comp][r][c];
+          window_chroma[comp][2 + r][3 + c] = horizontal_out_chroma[comp][r][c];
+        end
+      end
+      // Row 61 of the CTU row above comes from the line buffer.
+      if (lbuf_read) begin
+        for (int c = 0; c < 6; c++)
+          window_chroma[comp][1][c] = lbuf_chroma[comp][1 + c][29:20];
+        if (from_store)
+          window_chroma[comp][1][0] = corner_chroma[comp];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++)
+      top_sign[j] = lbuf_luma[j][41:40];
+    for (int comp = 0; comp < 2; comp++)
+      for (int j = 0; j < 4; j++)
+        top_sign_chroma[comp][j] = lbuf_chroma[comp][2 + j][31:30];
+  end
+
+  assign left_sign = left_sign_store;
+  assign top_signs_on = lbuf_read;
+  assign left_signs_on = from_store;
+  assign below_row_chroma = lbuf_write;
+  assign hand_ux = ux;
+  assign hand_uy = uy;
+  assign hand_flush_right = flush_right;
+  assign hand_flush_bottom = flush_bottom;
+  assign hand_last = last;
+  assign hand_own = own;
+  assign hand_below = below;
+  assign hand_prev_own_y = prev_own_y;
+
+  // LINE-BUFFER ENTRIES
+  // Signs are taken one cycle before the writes, off the paths into the write registers.
+  logic [7:0][1:0] luma_entry_sign;
+  logic [1:0][3:0][1:0] chroma_entry_sign;
+
+  always_ff @(posedge clk) begin
+    if (at_signs) begin
+      for (int j = 0; j < 8; j++) begin
+        logic [3:0] direction;
+        direction = j == 0 && from_store ? prev_below_direction : below_direction[0];
+        // Column 123 of the previous CTU: its upper-left neighbour was only seen there.
+        if (j == 0 && from_store && (direction[1] || direction[2]))
+          luma_entry_sign[j] <= carry_sign;
+        else
+          luma_entry_sign[j] <= upper_sign(direction, window[9][j + 1], window[8][j], window[8][j + 1],
+                                           window[8][j + 2]);
+      end
+      for (int comp = 0; comp < 2; comp++)
+        for (int j = 0; j < 4; j++)
+          chroma_entry_sign[comp][j] <= upper_sign(below_direction[1 + comp], window_chroma[comp][5][j + 1],
+                                                   window_chroma[comp][4][j], window_chroma[comp][4][j + 1],
+                                                   window_chroma[comp][4][j + 2]);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      sample_t p2, p1, p0;
+      if (j == 0) begin
+        p2 = left_lower[0];
+        p1 = left_lower[1];
+        p0 = left_lower[2];
+      end else begin
+        p2 = vertical_out[5][j - 1];
+        p1 = vertical_out[6][j - 1];
+        p0 = vertical_out[7][j - 1];
+      end
+      lbuf_luma_entry[j] = {luma_entry_sign[j], window[9][j + 1], p2, p1, p0};
+    end
+
+    for (int comp = 0; comp < 2; comp++) begin
+      for (int j = 0; j < 4; j++) begin
+        sample_t p1, p0;
+        if (j < 2) begin
+          p1 = left_lower_chroma[comp][0][j];
+          p0 = left_lower_chroma[comp][1][j];
+        end else begin
+          p1 = vertical_out_chroma[comp][2][j - 2];
+          p0 = vertical_out_chroma[comp][3][j - 2];
+        end
+        lbuf_chroma_entry[comp][j] = {chroma_entry_sign[comp][j], window_chroma[comp][5][j + 1], p1, p0};
+      end
+    end
+  end
+
+  // The last unit row of the previous CTU has written its line-buffer word again by the time the first
+  // unit column of the next CTU reads it, so column 59 is kept from the first unit row.
+  always_ff @(posedge clk) begin
+    if (hand && to_store && lbuf_read) begin
+      for (int comp = 0; comp < 2; comp++)
+        corner_chroma[comp] <= lbuf_chroma[comp][5][29:20];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hand && to_store && lbuf_write) begin
+      carry_sign <= upper_sign({1'b0, below_direction[0][2:0]},
+                               window[9][9], window[8][8], window[8][9], window[8][9]);
+      for (int comp = 0; comp < 2; comp++)
+        for (int r = 0; r < 2; r++)
+          carry_chroma[comp][r] <= vertical_out_chroma[comp][2 + r][3:2];
+    end
+  end
+
+  // COLUMN STORES
+  logic [7:0][1:0] store_sign;             // column 123 against its left neighbour, per word
+  logic [61:0] luma_word;
+  logic [59:0] chroma_word;
+  logic write_comp;
+
+  always_ff @(posedge clk) begin
+    if (at_signs) begin
+      for (int i = 0; i < 8; i++)
+        store_sign[i] <= ({2{own_direction[0]}} & sao_sign(window[1 + i][9], window[1 + i][8]))
+                       | ({2{own_direction[2]}} & sao_sign(window[1 + i][9], window[i][8]))
+                       | ({2{own_direction[3]}} & sao_sign(window[1 + i][9], window[2 + i][8]));
+    end
+  end
+
+  always_comb begin
+    write_comp = write_index[2];
+    luma_word = {store_sign[write_index], horizontal_out[write_index][7], vertical_out[write_index][7],
+                 left_recon[write_index]};
+    chroma_word = {horizontal_out_chroma[write_comp][write_index[1:0]][3:1],
+                   left_recon_chroma[write_comp][write_index[1:0]]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      csl_ce <= 1'b0;
+      csc_ce <= 1'b0;
+    end else begin
+      csl_ce <= !overflow && ((from_store && store_reading) || (to_store && store_writing));
+      csc_ce <= !overflow && ((from_store && store_reading) || (to_store && store_writing));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_store && store_writing) begin
+      csl_we <= 1'b1;
+      csl_addr <= {ly[3:0], write_index};
+      csc_we <= 1'b1;
+      csc_addr <= {write_comp, ly[3:0], write_index[1:0]};
+    end else begin
+      csl_we <= 1'b0;
+      csl_addr <= {ly[3:0], t[2:0]};
+      csc_we <= 1'b0;
+      csc_addr <= {t[2], ly[3:0], t[1:0]};
+    end
+    csl_wdata <= {2'b00, luma_word};
+    csc_wdata <= {4'b0000, chroma_word};
+
+    if (active && to_store && overflow && store_writing) begin
+      if (!write_index[2])
+        luma_overflow[write_index[1:0]] <= {luma_word[59:50], luma_word[61:60]};
+      if (!write_index[1])
+        chroma_overflow[write_comp][write_index[0]] <= chroma_word[59:30];
+    end
+  end
+
+endmodule
