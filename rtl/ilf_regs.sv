@@ -2,6 +2,7 @@
 module ilf_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        hold,           // port outputs quiet
 
   input  logic        reg_req,
   input  logic        reg_wr,
@@ -27,6 +28,7 @@ module ilf_regs (
   input  logic        stall_order,
 
   output logic        bist_start,
+  output logic        bist_hold,      // input links stopped for BIST
   input  logic        bist_busy,
   input  logic        bist_done,
   input  logic [20:0] bist_fail
@@ -207,6 +209,11 @@ module ilf_regs (
   assign start_refused = picture_active | bist_busy | cfg_load;
   assign bist_start = start_write & ~start_refused;
 
+  // The input links stop from the cycle after a BIST_CTRL write reaches the port
+  // registers. A first-CTU header taken before then is counted by the time the
+  // start is decided, so it always refuses the start.
+  assign bist_hold = (req_port & wr_port & (addr_port == ADDR_BIST_CTRL)) | bist_busy;
+
   // STATUS
   logic size_err;
   logic bist_refused;
@@ -291,7 +298,7 @@ module ilf_regs (
 
   // OUTPUT REGISTERS
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst || hold)
       reg_ack <= 1'b0;
     else
       reg_ack <= serve;

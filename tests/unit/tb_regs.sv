@@ -27,6 +27,7 @@ module tb_regs;
   logic        stall_out = 1'b0;
   logic        stall_order = 1'b0;
   logic        bist_start;
+  logic        bist_hold;
   logic        bist_busy = 1'b0;
   logic        bist_done = 1'b0;
   logic [20:0] bist_fail = '0;
@@ -45,10 +46,10 @@ module tb_regs;
   ilf_reset u_reset (.clk, .rst_n, .rst, .hold);
 
   ilf_regs dut (
-    .clk, .rst, .reg_req, .reg_wr, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
+    .clk, .rst, .hold, .reg_req, .reg_wr, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
     .cfg_load, .pic_width, .pic_height, .bit8, .alpha_offset, .beta_offset, .cb_delta, .cr_delta,
     .picture_active, .side_err, .unit_taken, .stall_in, .stall_out, .stall_order,
-    .bist_start, .bist_busy, .bist_done, .bist_fail
+    .bist_start, .bist_hold, .bist_busy, .bist_done, .bist_fail
   );
 
   always @(negedge clk) begin

@@ -1,0 +1,103 @@
+// Output beat buffer, output link registers and picture bookkeeping.
+module ilf_output (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         hold,
+
+  input  logic         out_valid,
+  output logic         out_ready,
+  input  logic [27:0]  out_tag,
+  input  logic [159:0] out_data,
+  input  logic         out_last,      // last beat of a picture
+
+  output logic         fsw_valid,
+  input  logic         fsw_ready,
+  output logic [159:0] fsw_data,
+  output logic [27:0]  fsw_tag,
+
+  input  logic         first_taken,
+  input  logic         pic_start,
+  output logic         picture_active,
+  output logic         out_idle,
+  output logic         stall_out
+);
+
+  localparam int DEPTH = 8;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int BEAT_BITS = 1 + 28 + 160;
+  localparam int PICTURE_BITS = 4;
+
+  // BEAT BUFFER
+  logic [BEAT_BITS-1:0]    beats [DEPTH];
+  logic [POINTER_BITS-1:0] write_ptr;
+  logic [POINTER_BITS-1:0] read_ptr;
+  logic [POINTER_BITS:0]   count;
+  logic                    push;
+  logic                    pop;
+  logic                    load;
+
+  assign out_ready = count != (POINTER_BITS+1)'(DEPTH);
+  assign push = out_valid & out_ready;
+
+  always_ff @(posedge clk) begin
+    if (push)
+      beats[write_ptr] <= {out_last, out_tag, out_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push)
+        write_ptr <= write_ptr + 1'b1;
+      if (pop)
+        read_ptr <= read_ptr + 1'b1;
+      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+    end
+  end
+
+  // OUTPUT REGISTERS
+  // fsw_ready is used unregistered as the load enable, so the beat on the link
+  // is replaced in exactly the cycle it is taken.
+  logic fsw_last;
+
+  assign load = ~fsw_valid | fsw_ready;
+  assign pop = load & (count != '0) & ~hold;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      fsw_valid <= 1'b0;
+    else if (load)
+      fsw_valid <= (count != '0) & ~hold;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop)
+      {fsw_last, fsw_tag, fsw_data} <= beats[read_ptr];
+  end
+
+  assign stall_out = fsw_valid & ~fsw_ready;
+
+  // PICTURE BOOKKEEPING
+  logic                    picture_done;
+  logic [PICTURE_BITS-1:0] pictures_open;     // header taken, last beat not yet taken
+  logic [PICTURE_BITS-1:0] pictures_started;  // started in the core, last beat not yet taken
+
+  assign picture_done = fsw_valid & fsw_ready & fsw_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pictures_open <= '0;
+      pictures_started <= '0;
+    end else begin
+      pictures_open <= pictures_open + PICTURE_BITS'(first_taken) - PICTURE_BITS'(picture_done);
+      pictures_started <= pictures_started + PICTURE_BITS'(pic_start) - PICTURE_BITS'(picture_done);
+    end
+  end
+
+  assign picture_active = pictures_open != '0;
+  assign out_idle = pictures_started == '0;
+
+endmodule

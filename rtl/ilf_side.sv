@@ -1,0 +1,154 @@
+// Side-information link port registers, beat sorting, settings copy and buffer.
+module ilf_side
+  import ilf_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        hold,
+  input  logic        bist_hold,
+
+  input  logic        side_valid,
+  output logic        side_ready,
+  input  logic [95:0] side_data,
+
+  input  logic [12:0] pic_width,      // active settings
+  input  logic [12:0] pic_height,
+  input  logic        bit8,
+  input  logic [4:0]  alpha_offset,
+  input  logic [4:0]  beta_offset,
+  input  logic [5:0]  cb_delta,
+  input  logic [5:0]  cr_delta,
+
+  output logic        first_taken,    // also the settings load
+  output logic        side_err,
+
+  output logic        beat_valid,
+  input  logic        beat_ready,
+  output logic [1:0]  beat_kind,
+  output logic [93:0] beat_payload,
+  output pic_cfg_t    beat_cfg
+);
+
+  localparam int DEPTH = 8;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  // PORT REGISTERS
+  logic        valid_port;
+  logic        ready_port;
+  logic [95:0] data_port;
+  logic        taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_port <= 1'b0;
+      ready_port <= 1'b0;
+    end else begin
+      valid_port <= side_valid;
+      ready_port <= side_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_port <= side_data;
+  end
+
+  assign taken = valid_port & ready_port;
+
+  // BEAT SORTING
+  logic [1:0] kind;
+  logic       first;
+  logic       unused;
+  logic       armed;       // a first-CTU header has been taken since reset
+  logic       push;
+
+  assign kind = data_port[95:94];
+  assign first = kind == SIDE_HEADER && data_port[93];
+  assign unused = kind == SIDE_UNUSED;
+
+  assign first_taken = taken & first;
+  assign side_err = taken & unused;
+  assign push = taken & ~unused & (armed | first);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      armed <= 1'b0;
+    else if (first_taken)
+      armed <= 1'b1;
+  end
+
+  // BEAT BUFFER
+  logic [95:0]             beats [DEPTH];
+  pic_cfg_t                settings [DEPTH];
+  logic [POINTER_BITS-1:0] write_ptr;
+  logic [POINTER_BITS-1:0] read_ptr;
+  logic [POINTER_BITS:0]   count;
+  logic                    pop;
+
+  always_ff @(posedge clk) begin
+    if (push)
+      beats[write_ptr] <= data_port;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push)
+        write_ptr <= write_ptr + 1'b1;
+      if (pop)
+        read_ptr <= read_ptr + 1'b1;
+      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+    end
+  end
+
+  // SETTINGS COPY
+  // The active settings load at first_taken, so a first-CTU header gets its copy
+  // one cycle after the beat is written. The entry is held back for that cycle.
+  logic                    copy_pending;
+  logic [POINTER_BITS-1:0] copy_slot;
+  pic_cfg_t                active;
+
+  assign active.width = pic_width;
+  assign active.height = pic_height;
+  assign active.bit8 = bit8;
+  assign active.alpha_offset = alpha_offset;
+  assign active.beta_offset = beta_offset;
+  assign active.cb_delta = cb_delta;
+  assign active.cr_delta = cr_delta;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      copy_pending <= 1'b0;
+    else
+      copy_pending <= push & first;
+  end
+
+  always_ff @(posedge clk) begin
+    copy_slot <= write_ptr;
+    if (copy_pending)
+      settings[copy_slot] <= active;
+  end
+
+  // CORE SIDE
+  assign beat_valid = count != '0 && !(copy_pending && read_ptr == copy_slot);
+  assign beat_kind = beats[read_ptr][95:94];
+  assign beat_payload = beats[read_ptr][93:0];
+  assign beat_cfg = settings[read_ptr];
+  assign pop = beat_valid & beat_ready;
+
+  // READY
+  // Every cycle with ready high claims a slot, as on the sample link.
+  logic [POINTER_BITS+1:0] claimed;
+
+  assign claimed = (POINTER_BITS+2)'(count) + (POINTER_BITS+2)'(push) + (POINTER_BITS+2)'(side_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      side_ready <= 1'b0;
+    else
+      side_ready <= ~hold & ~bist_hold & (claimed < (POINTER_BITS+2)'(DEPTH));
+  end
+
+endmodule
