@@ -240,10 +240,12 @@ flight and no test is running. A picture is in flight from the taking of its fir
 header until its last output beat is taken. Otherwise the start is refused,
 ``BIST_REFUSED`` is set and nothing else changes.
 
-An accepted start clears ``BIST_FAIL`` and ``BIST_DONE`` and sets ``BIST_BUSY``.
-``rec_ready`` and ``side_ready`` are 0 while the test runs. The test runs March C- on
-all 21 macros at once, with a solid and then a checkerboard background, and takes at
-most 5,200 cycles. It then clears ``BIST_BUSY`` and sets ``BIST_DONE``. ``BIST_FAIL`` is a
+From the second cycle of a write to ``BIST_CTRL`` until its acknowledge, and while the
+test runs, ``rec_ready`` and ``side_ready`` are 0. A first-CTU header taken before
+then puts its picture in flight, so it always refuses the start. An accepted start
+clears ``BIST_FAIL`` and ``BIST_DONE`` and sets ``BIST_BUSY``. The test runs March C- on
+all 21 macros at once, with a solid and then a checkerboard background, and takes
+5,138 cycles from the acknowledge of the start. It then clears ``BIST_BUSY`` and sets ``BIST_DONE``. ``BIST_FAIL`` is a
 result only while ``BIST_DONE`` is 1; read during the test, it shows the failures
 found so far. A later start while ``BIST_BUSY`` is 1 is refused.
 
@@ -266,11 +268,15 @@ Reset
 ``rst_n`` is sampled on ``clk``. It must stay 0 for at least 16 cycles. The reset ends
 at the first rising edge of ``clk`` at which ``rst_n`` is sampled 1.
 
-During the reset and for 4 cycles after it ends, ``rec_ready``, ``side_ready``,
-``fsw_valid`` and ``reg_ack`` are 0. A register request raised during that time,
-including one in the first cycle after the reset ends, is held by the requester and
-acknowledged 3 cycles after the fourth cycle. The reset returns every register to its
-reset value, empties every buffer and pipeline, and leaves the memories as they were.
+``rst_n`` passes one boundary register, so the reset acts from its third cycle. From
+that cycle until 4 cycles after the reset ends, ``rec_ready``, ``side_ready``,
+``fsw_valid`` and ``reg_ack`` are 0, and over the same cycles the logic behind every
+port is in reset, so no port takes a transfer while that logic is in reset. A beat
+taken in the first two cycles of the reset is lost with the rest of the picture. A
+register request raised during the reset, including one in the first cycle after it
+ends, is held by the requester and acknowledged in the seventh cycle after the reset
+ends. The reset returns every register to its reset value, empties every buffer and
+pipeline, and leaves the memories as they were.
 
 After a reset the block takes and drops every beat on both input links until it takes
 a first-CTU header. Sample beats taken before that header are dropped, and samples
@@ -282,10 +288,10 @@ Where requests meet
 -------------------
 
 - A register write during a picture applies from the next first-CTU header taken, as
-  above. A write acknowledged in the same cycle as the taking of a first-CTU header
-  applies from the header after it.
-- A BIST start during a picture is refused. A start in the same cycle as the taking
-  of a first-CTU header is refused, because the picture is then in flight.
+  above. A write acknowledged up to the cycle after the taking of a first-CTU header
+  applies to that header's picture, and one acknowledged later from the next header.
+- A BIST start during a picture is refused. The input links stop before the start is
+  decided, so a header taken up to then refuses it and no header slips in after it.
 - A read of ``STATUS`` or ``BIST_FAIL`` during BIST returns the current bits, and
   ``BIST_BUSY`` is 1 in every such read.
 - A write of 1 to a ``STATUS`` bit in the same cycle as an event that sets it leaves
