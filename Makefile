@@ -1,0 +1,103 @@
+include tools/flow.mk
+
+RTL_FILES ?= rtl/ilf_pkg.sv $(filter-out rtl/ilf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODES := func bist shift
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+
+.DEFAULT_GOAL := all
+.PHONY: all tool-versions synth floorplan place picture check-floorplan check-floorplan-refuses ci-flow placed-def early clean FORCE
+.DELETE_ON_ERROR:
+
+# CONTENT STAMPS
+# A stage's stamp holds the hash of its inputs and settings and is rewritten only when that hash
+# changes. Make then redoes a stage for new content, never for a new file date alone.
+define stamp
+$(STAMPS)/$(1).sha: FORCE $(2)
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+PNR_STAGE = /usr/bin/time -f "$(1) %e s" -o $(LOGS)/$(1).time $(PNR_RUN) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null
+
+# SYNTHESIS
+$(eval $(call stamp,synth,tools/synth.tcl tools/flow.mk constraints/flow.sdc $(RTL_FILES),$(RTL_FILES)))
+$(FLOW_DIR)/synth.v: $(STAMPS)/synth.sha
+	/usr/bin/time -f "synth %e s" -o $(LOGS)/synth.time $(SYNTH_RUN) $(RTL_FILES) > $(LOGS)/synth.log 2>&1
+synth: $(FLOW_DIR)/synth.v
+
+# FLOORPLAN AND GRID
+$(eval $(call stamp,floorplan,flow/floorplan.tcl tools/flow.mk constraints/flow.sdc $(FLOW_DIR)/synth.v))
+$(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call PNR_STAGE,floorplan)
+
+$(eval $(call stamp,pdn,flow/pdn.tcl tools/flow.mk $(FLOW_DIR)/1_floorplan.odb))
+$(FLOW_DIR)/2_pdn.odb: $(STAMPS)/pdn.sha
+	$(call PNR_STAGE,pdn)
+floorplan: $(FLOW_DIR)/2_pdn.odb
+
+# SCAN AND PLACEMENT
+$(eval $(call stamp,scan_swap,flow/scan_swap.tcl tools/flow.mk $(FLOW_DIR)/2_pdn.odb))
+$(FLOW_DIR)/3_scan_swap.odb: $(STAMPS)/scan_swap.sha
+	$(call PNR_STAGE,scan_swap)
+
+$(eval $(call stamp,place,flow/place.tcl tools/flow.mk constraints/flow.sdc $(FLOW_DIR)/3_scan_swap.odb))
+$(FLOW_DIR)/4_place.odb: $(STAMPS)/place.sha
+	$(call PNR_STAGE,place)
+
+$(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl tools/flow.mk constraints/flow.sdc $(FLOW_DIR)/4_place.odb))
+$(FLOW_DIR)/5_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
+	$(call PNR_STAGE,scan_stitch)
+
+$(eval $(call stamp,detail_place,flow/detail_place.tcl tools/flow.mk constraints/flow.sdc $(FLOW_DIR)/5_scan_stitch.odb))
+$(FLOW_DIR)/6_detail_place.odb: $(STAMPS)/detail_place.sha
+	$(call PNR_STAGE,detail_place)
+
+$(eval $(call stamp,report_placed,flow/report_placed.tcl tools/flow.mk $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/6_detail_place.odb))
+$(FLOW_DIR)/reports/6_detail_place/timing.txt: $(STAMPS)/report_placed.sha
+	$(call PNR_STAGE,report_placed)
+place: $(FLOW_DIR)/reports/6_detail_place/timing.txt
+	@cat $(FLOW_DIR)/reports/6_detail_place/timing.txt $(FLOW_DIR)/reports/6_detail_place/checks.txt
+
+$(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/6_detail_place.def: %.def: %.odb ;
+
+# PICTURE AND CHECKS
+$(eval $(call stamp,picture,flow/picture.tcl tools/flow.mk $(FLOW_DIR)/6_detail_place.def))
+$(FLOW_DIR)/placed.png: $(STAMPS)/picture.sha
+	/usr/bin/time -f "picture %e s" -o $(LOGS)/picture.time $(IMAGE_RUN) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
+picture: $(FLOW_DIR)/placed.png
+
+check-floorplan: $(FLOW_DIR)/6_detail_place.def
+	$(PYTHON) flow/check_floorplan.py $<
+
+# The check must also refuse a bad layout: the first line buffer is turned from S to N in a copy.
+TURN_FROM ?= $(FLOW_DIR)/6_detail_place.def
+check-floorplan-refuses: $(TURN_FROM)
+	mkdir -p $(FLOW_DIR)/turned
+	sed -E '/u_lbuf_chroma_0[.]u_macro fakeram/s/\) S ;/) N ;/' $< > $(FLOW_DIR)/turned/turned.def
+	! $(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/turned/turned.def > $(FLOW_DIR)/turned/check.txt
+	grep '^FAIL row/orientation .*u_lbuf_chroma_0=N' $(FLOW_DIR)/turned/check.txt
+
+# Synthesis through the stitched global placement, held to the constraint, macro and supply checks.
+ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
+	FLOW_STAGE=5_scan_stitch FLOW_STRICT=1 $(PNR_RUN) -log $(LOGS)/ci_checks.log flow/report_placed.tcl > /dev/null
+	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/reports/5_scan_stitch/legalized.def
+	$(MAKE) --no-print-directory check-floorplan-refuses TURN_FROM=$(FLOW_DIR)/reports/5_scan_stitch/legalized.def
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+# SIGN-OFF HOOKS
+placed-def: $(FLOW_DIR)/6_detail_place.def
+early: placed-def
+	$(EARLY_RUN) $(FLOW_DIR)/6_detail_place.def
+
+clean:
+	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def \
+	    $(FLOW_DIR)/*.v $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.json $(FLOW_DIR)/*.txt $(FLOW_DIR)/*.png $(FLOW_DIR)/turned
+
+# Bench, model and sign-off targets live in further tools/*.mk files and add to ALL_TARGETS.
+ALL_TARGETS := place picture check-floorplan
+-include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
+all: $(ALL_TARGETS)
