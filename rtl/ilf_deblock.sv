@@ -85,6 +85,7 @@ module ilf_deblock import ilf_pkg::*; (
   localparam logic [4:0] T_HORIZONTAL_GRADE = 5'd7;
   localparam logic [4:0] T_LINES = 5'd8;           // first lane input built
   localparam logic [4:0] T_RESULTS = 5'd11;        // first lane output taken
+  localparam logic [4:0] T_STORE = 5'd15;          // first of seven row-store word writes
   localparam logic [4:0] T_SIGNS = 5'd19;          // signs of the written words taken
   localparam logic [4:0] T_WRITE = 5'd20;
   localparam logic [4:0] T_END = 5'd20;
@@ -183,8 +184,7 @@ module ilf_deblock import ilf_pkg::*; (
   sao_param_t [2:0] below;
   sao_param_t prev_own_y;
   record_t record;
-  logic [15:0] lx_select;              // one-hot write selects of the column-indexed stores
-  logic [15:0] ly_select;
+  logic [15:0] ly_select;              // one-hot write selects of the row-indexed stores
   logic [3:0] own_direction;           // luma
   logic [2:0][3:0] below_direction;
   logic [3:0] prev_below_direction;    // luma
@@ -192,6 +192,7 @@ module ilf_deblock import ilf_pkg::*; (
   logic to_store;                      // last unit column before another CTU
   logic lbuf_read;                     // first unit row below another CTU row
   logic lbuf_write;                    // last unit row above another CTU row
+  logic row_above;                     // the unit row above is in this CTU
   logic overflow;                      // column-store words past the CTU row, in the bottom flush row
 
   logic hand;
@@ -292,7 +293,6 @@ module ilf_deblock import ilf_pkg::*; (
       prev_own_y <= step_prev_own_y;
       record <= step_record;
       own_direction <= direction_of(step_own[0].kind);
-      lx_select <= 16'(1) << step_lx[3:0];
       ly_select <= 16'(1) << step_ly[3:0];
       for (int comp = 0; comp < 3; comp++)
         below_direction[comp] <= direction_of(step_below[comp].kind);
@@ -301,6 +301,7 @@ module ilf_deblock import ilf_pkg::*; (
       to_store <= step_lx == 5'd15 && !step_last_column;
       lbuf_read <= step_ly == 5'd0 && step_not_top;
       lbuf_write <= step_ly == 5'd15 && !step_last_row;
+      row_above <= step_ly != 5'd0;
       overflow <= step_ly[4];
       if (step_lx == 5'd15 && !step_last_column)
         t_end <= T_END_STORE;
@@ -312,18 +313,14 @@ module ilf_deblock import ilf_pkg::*; (
   end
 
   // RECORDS
-  neighbor_t above_store [16];
+  // The record of the unit above comes with the row-store slot.
   neighbor_t left_store [16];
   neighbor_t previous;
   neighbor_t above;
 
   always_ff @(posedge clk) begin
     if (first) begin
-      above <= above_store[lx[3:0]];
       if (unit) begin
-        for (int i = 0; i < 16; i++)
-          if (lx_select[i])
-            above_store[i] <= neighbor_of(record);
         previous <= neighbor_of(record);
         if (to_store)
           for (int i = 0; i < 16; i++)
@@ -459,6 +456,10 @@ module ilf_deblock import ilf_pkg::*; (
   logic [1:0][3:0][31:0] lbuf_chroma_entry;
   logic [8:0][41:0] lbuf_luma;
   logic [1:0][7:0][31:0] lbuf_chroma;
+  logic storing;
+  logic [2:0] store_index;
+  logic [7:0][127:0] store_word;                   // the eighth is never written
+  logic [6:0][127:0] store_data;
 
   ilf_linebuf u_linebuf (
     .clk(clk),
@@ -475,6 +476,12 @@ module ilf_deblock import ilf_pkg::*; (
     .chroma_entry(lbuf_chroma_entry),
     .luma_column(lbuf_luma),
     .chroma_column(lbuf_chroma),
+    .store_slot(lx),
+    .store_read(first && row_above),
+    .store_write(storing),
+    .store_index(store_index),
+    .store_word(store_word[store_index]),
+    .store_data(store_data),
     .lbl_ce(lbl_ce),
     .lbl_we(lbl_we),
     .lbl_addr(lbl_addr),
@@ -488,14 +495,21 @@ module ilf_deblock import ilf_pkg::*; (
   );
 
   // ROW STORES
-  sample_t [3:0][7:0] vertical_rows [16];          // rows 4 to 7 of each vertical region
-  sample_t [3:0][3:0] vertical_rows_edge;          // right flush column, four luma columns
-  sample_t [1:0][2:0][3:0] vertical_rows_chroma [16];
-  sample_t [1:0][2:0][1:0] vertical_rows_chroma_edge;
-  sample_t [7:0] deblocked_row [16];               // row 7 of each horizontal region
-  sample_t [3:0] deblocked_row_edge;
-  sample_t [1:0][1:0][3:0] deblocked_rows_chroma [16];
-  sample_t [1:0][1:0][1:0] deblocked_rows_chroma_edge;
+  // The slot of each unit column lies in the chroma line buffer's spare words. Its seven words are
+  // written one a cycle from T_STORE, so the fields are packed in the order they become final. The last
+  // word goes in the cycle that may take the next step, whose registers change only at the end of it.
+  typedef struct packed {
+    logic [13:0] spare;
+    neighbor_t record;                             // unit of this column
+    sample_t [1:0][1:0][3:0] deblocked_chroma;     // horizontal region rows 2, 3
+    sample_t [7:0] deblocked;                      // horizontal region row 7
+    sample_t [1:0][2:0][3:0] vertical_chroma;      // vertical region rows 1 .. 3
+    sample_t [3:0][7:0] vertical;                  // vertical region rows 4 .. 7
+  } slot_t;
+
+  slot_t slot_out;
+  slot_t slot_in;
+  logic store_on;                                  // nothing below reads the slot of a last or flush row
 
   sample_t [3:0][7:0] above_rows;                  // rows 8uy-4 .. 8uy-1
   sample_t [1:0][2:0][3:0] above_rows_chroma;      // rows 4uy-3 .. 4uy-1
@@ -507,51 +521,46 @@ module ilf_deblock import ilf_pkg::*; (
   sample_t [7:0][7:0] horizontal_out;              // rows 8uy-4 ..
   sample_t [1:0][3:0][3:0] horizontal_out_chroma;  // rows 4uy-2 ..
 
-  always_ff @(posedge clk) begin
-    if (first) begin
-      if (lx[4]) begin
-        for (int r = 0; r < 4; r++)
-          above_rows[r] <= {40'b0, vertical_rows_edge[r]};
-        for (int comp = 0; comp < 2; comp++)
-          for (int r = 0; r < 3; r++)
-            above_rows_chroma[comp][r] <= {20'b0, vertical_rows_chroma_edge[comp][r]};
-        top_row <= {40'b0, deblocked_row_edge};
-        for (int comp = 0; comp < 2; comp++)
-          for (int r = 0; r < 2; r++)
-            top_rows_chroma[comp][r] <= {20'b0, deblocked_rows_chroma_edge[comp][r]};
-      end else begin
-        above_rows <= vertical_rows[lx[3:0]];
-        above_rows_chroma <= vertical_rows_chroma[lx[3:0]];
-        top_row <= deblocked_row[lx[3:0]];
-        top_rows_chroma <= deblocked_rows_chroma[lx[3:0]];
-      end
-    end
+  assign store_on = !lbuf_write && !flush_bottom;
 
-    if (hand) begin
-      if (lx[4]) begin
-        for (int r = 0; r < 4; r++)
-          vertical_rows_edge[r] <= vertical_out[4 + r][3:0];
-        for (int comp = 0; comp < 2; comp++)
-          for (int r = 0; r < 3; r++)
-            vertical_rows_chroma_edge[comp][r] <= vertical_out_chroma[comp][1 + r][1:0];
-        deblocked_row_edge <= horizontal_out[7][3:0];
-        for (int comp = 0; comp < 2; comp++)
-          for (int r = 0; r < 2; r++)
-            deblocked_rows_chroma_edge[comp][r] <= horizontal_out_chroma[comp][2 + r][1:0];
-      end else begin
-        for (int i = 0; i < 16; i++) begin
-          if (lx_select[i]) begin
-            vertical_rows[i] <= vertical_out[7:4];
-            for (int comp = 0; comp < 2; comp++)
-              vertical_rows_chroma[i][comp] <= vertical_out_chroma[comp][3:1];
-            deblocked_row[i] <= horizontal_out[7];
-            for (int comp = 0; comp < 2; comp++)
-              deblocked_rows_chroma[i][comp] <= horizontal_out_chroma[comp][3:2];
-          end
-        end
-      end
+  always_comb begin
+    slot_out.spare = '0;
+    slot_out.record = neighbor_of(record);
+    slot_out.vertical = vertical_out[7:4];
+    slot_out.deblocked = horizontal_out[7];
+    for (int comp = 0; comp < 2; comp++) begin
+      slot_out.vertical_chroma[comp] = vertical_out_chroma[comp][3:1];
+      slot_out.deblocked_chroma[comp] = horizontal_out_chroma[comp][3:2];
+    end
+    store_word = {128'b0, slot_out};
+    slot_in = slot_t'(store_data);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      storing <= 1'b0;
+    else if (!step_take && active && !hand && t_next == T_STORE)
+      storing <= store_on;
+    else if (store_index == 3'd6)
+      storing <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    store_index <= storing ? store_index + 3'd1 : 3'd0;
+  end
+
+  // A CTU's first unit row takes its rows above from the line buffer or not at all, so no slot is read
+  // before it is written in the picture.
+  always_ff @(posedge clk) begin
+    if (at_2 && row_above) begin
+      above_rows <= slot_in.vertical;
+      above_rows_chroma <= slot_in.vertical_chroma;
+      top_row <= slot_in.deblocked;
+      top_rows_chroma <= slot_in.deblocked_chroma;
     end
   end
+
+  assign above = slot_in.record;
 
   // Rows above the horizontal edge, from the line buffer in a CTU row's first unit row.
   sample_t [3:0][7:0] above_h;

@@ -1,4 +1,4 @@
-// Line-buffer addressing, read alignment and write assembly across CTU rows.
+// Line-buffer addressing, read alignment and write assembly, and the row stores in the chroma spare words.
 module ilf_linebuf import ilf_pkg::*; (
   input  logic clk,
   input  logic rst,
@@ -14,6 +14,13 @@ module ilf_linebuf import ilf_pkg::*; (
   input  logic [1:0][3:0][31:0] chroma_entry, // [component] columns 4ux-4 .. 4ux-1
   output logic [8:0][41:0] luma_column,      // columns 8ux-5 .. 8ux+3, from three cycles after read
   output logic [1:0][7:0][31:0] chroma_column, // [component] columns 4ux-6 .. 4ux+1, two cycles after read
+
+  input  logic [4:0] store_slot,             // row-store slot, the step's lx
+  input  logic store_read,                   // read op of the whole slot
+  input  logic store_write,                  // write op of word store_index
+  input  logic [2:0] store_index,
+  input  logic [127:0] store_word,
+  output logic [6:0][127:0] store_data,      // words of the slot, two cycles after store_read
 
   output logic [9:0] lbl_ce,
   output logic [9:0] lbl_we,
@@ -202,13 +209,36 @@ module ilf_linebuf import ilf_pkg::*; (
     end
   end
 
+  // ROW-STORE WORDS
+  // Slot s is words 7s .. 7s+6 of the spare area, word j in macro j mod 8 at address 240 + j / 8. The
+  // seven words of a slot lie in seven different macros, so a slot is read in one op.
+  logic [6:0] slot_base;                   // 7s
+  logic [7:0] store_ce;
+  logic [7:0][7:0] store_address;
+  logic store_op;
+
+  assign slot_base = 7'({store_slot, 3'b000} - {3'b000, store_slot});
+  assign store_op = store_read || store_write;
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      logic [2:0] index;
+      logic [6:0] word;
+      index = 3'(m) + store_slot[2:0];     // word of the slot in macro m, none for 7
+      word = slot_base + 7'(index);
+      store_ce[m] = store_write ? index == store_index : index != 3'd7;
+      store_address[m] = {4'b1111, word[6:3]};
+    end
+  end
+
   // CHROMA PORTS
   // Reads cover words 2ux-3 .. 2ux, writes words 2ux-2 and 2ux-1. All have the same alignment, so no
-  // column shift is needed.
+  // column shift is needed. The step schedule keeps row-store ops out of their cycles.
   logic signed [11:0] chroma_base;
   logic [3:0][2:0] chroma_select_4;
   logic [3:0][2:0] chroma_select_5;
   logic [127:0] chroma_wdata;
+  logic [2:0] store_rotation;
 
   assign chroma_base = $signed({1'b0, ux_1, 1'b0}) - 12'sd3;
 
@@ -221,8 +251,9 @@ module ilf_linebuf import ilf_pkg::*; (
         logic signed [11:0] word;
         distance = 3'(m) - chroma_base[2:0];
         word = chroma_base + 12'(distance);
-        lbc_ce[m] <= distance < 3'd4 && word >= 0
-                  && (read || (write && write_slot != 2'd2 && distance == 3'(write_slot) + 3'd1));
+        lbc_ce[m] <= (distance < 3'd4 && word >= 0
+                      && (read || (write && write_slot != 2'd2 && distance == 3'(write_slot) + 3'd1)))
+                  || (store_op && store_ce[m]);
       end
     end
   end
@@ -233,16 +264,20 @@ module ilf_linebuf import ilf_pkg::*; (
       logic signed [11:0] word;
       distance = 3'(m) - chroma_base[2:0];
       word = chroma_base + 12'(distance);
-      lbc_we[m] <= write;
-      lbc_addr[m] <= word[10:3];
+      lbc_we[m] <= write || store_write;
+      lbc_addr[m] <= store_op ? store_address[m] : word[10:3];
     end
-    if (write_slot == 2'd0)
+    if (store_write)
+      chroma_wdata <= store_word;
+    else if (write_slot == 2'd0)
       chroma_wdata <= {chroma_entry[1][1], chroma_entry[1][0], chroma_entry[0][1], chroma_entry[0][0]};
     else
       chroma_wdata <= {chroma_entry[1][3], chroma_entry[1][2], chroma_entry[0][3], chroma_entry[0][2]};
     for (int s = 0; s < 4; s++)
       chroma_select_4[s] <= chroma_base[2:0] + 3'(s);
     chroma_select_5 <= chroma_select_4;
+    if (store_read)
+      store_rotation <= store_slot[2:0];
   end
 
   always_comb begin
@@ -259,6 +294,12 @@ module ilf_linebuf import ilf_pkg::*; (
         end
       end
     end
+  end
+
+  // Word i of slot s comes from macro (i - s) mod 8.
+  always_comb begin
+    for (int i = 0; i < 7; i++)
+      store_data[i] = lbc_rdata[3'(i) - store_rotation];
   end
 
 endmodule
