@@ -83,6 +83,7 @@ module ilf_deblock import ilf_pkg::*; (
   localparam logic [4:0] T_LBUF_READ = 5'd2;
   localparam logic [4:0] T_VERTICAL_GRADE = 5'd5;
   localparam logic [4:0] T_HORIZONTAL_GRADE = 5'd7;
+  localparam logic [4:0] T_GRADE_WRITE = 5'd9;     // left grade for the next CTU, op one cycle later
   localparam logic [4:0] T_LINES = 5'd8;           // first lane input built
   localparam logic [4:0] T_RESULTS = 5'd11;        // first lane output taken
   localparam logic [4:0] T_STORE = 5'd15;          // first of seven row-store word writes
@@ -221,8 +222,10 @@ module ilf_deblock import ilf_pkg::*; (
   logic first;                         // t = 0
   logic at_1;
   logic at_2;
+  logic at_3;
   logic at_vertical_grade;
   logic at_horizontal_grade;
+  logic at_grade_write;
   logic at_results;
   logic at_signs;
   logic at_lbuf_read;
@@ -242,8 +245,10 @@ module ilf_deblock import ilf_pkg::*; (
       first <= 1'b0;
       at_1 <= 1'b0;
       at_2 <= 1'b0;
+      at_3 <= 1'b0;
       at_vertical_grade <= 1'b0;
       at_horizontal_grade <= 1'b0;
+      at_grade_write <= 1'b0;
       at_results <= 1'b0;
       at_signs <= 1'b0;
       at_lbuf_read <= 1'b0;
@@ -257,8 +262,10 @@ module ilf_deblock import ilf_pkg::*; (
       first <= step_take;
       at_1 <= !step_take && first;
       at_2 <= !step_take && at_1;
+      at_3 <= !step_take && at_2;
       at_vertical_grade <= !step_take && active && !hand && t_next == T_VERTICAL_GRADE;
       at_horizontal_grade <= !step_take && active && !hand && t_next == T_HORIZONTAL_GRADE;
+      at_grade_write <= !step_take && active && !hand && t_next == T_GRADE_WRITE;
       at_results <= !step_take && active && !hand && t_next == T_RESULTS;
       at_signs <= !step_take && active && !hand && t_next == T_SIGNS;
       at_lbuf_read <= !step_take && active && !hand && t_next == T_LBUF_READ;
@@ -331,8 +338,21 @@ module ilf_deblock import ilf_pkg::*; (
   end
 
   // EDGE PARAMETERS
+  // Words 240 to 255 hold the left grades of the previous CTU, one for each unit row. The last unit row
+  // fills words 0 to 239 at most.
   logic [2:0][7:0] edge_acc;
   record_t top_record;
+  logic grade_read;                    // op at t = 2, captured at t = 3
+  logic grade_write;
+  logic [3:0][7:0] ep_low;             // bits 7:0 of each 16-bit lane
+  logic [14:0] ep_high;                // bits 15:8 of lanes 0 and 1, grade words only
+  logic [46:0] ep_grade;
+
+  assign grade_read = at_1 && from_store && !flush_bottom;
+  assign grade_write = at_grade_write && to_store && !flush_bottom;
+  assign ep_wdata = {8'b0, ep_low[3], 8'b0, ep_low[2], 1'b0, ep_high[14:8], ep_low[1], ep_high[7:0], ep_low[0]};
+  assign ep_grade = {ep_rdata[30:24], ep_rdata[15:8], ep_rdata[55:48], ep_rdata[39:32], ep_rdata[23:16],
+                     ep_rdata[7:0]};
 
   always_comb begin
     top_record = '0;
@@ -355,21 +375,19 @@ module ilf_deblock import ilf_pkg::*; (
         ep_ce <= 1'b1;
         ep_we <= 1'b1;
       end
+      if (grade_read)
+        ep_ce <= 1'b1;
+      if (grade_write) begin
+        ep_ce <= 1'b1;
+        ep_we <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (first) begin
-      ep_addr <= ux[9:2];
-      for (int u = 0; u < 4; u++) begin
-        if (u == 32'(ux[1:0]) || u == 3)
-          ep_wdata[16 * u +: 16] <= {8'b0, record.qp, record.intra};
-        else
-          ep_wdata[16 * u +: 16] <= {8'b0, edge_acc[u % 3]};
-      end
-      if (lbuf_write && ux[1:0] != 2'd3)
-        edge_acc[ux[1:0]] <= {record.qp, record.intra};
-    end
+    ep_addr <= first ? ux[9:2] : {4'b1111, ly[3:0]};
+    if (first && lbuf_write && ux[1:0] != 2'd3)
+      edge_acc[ux[1:0]] <= {record.qp, record.intra};
   end
 
   // GRADES
@@ -423,7 +441,6 @@ module ilf_deblock import ilf_pkg::*; (
   grade_t horizontal_grade;
   half_grade_t left_grade;              // left four columns of the horizontal region
   half_grade_t previous_grade;
-  half_grade_t left_grade_store [16];
   half_grade_t right_grade;
 
   assign right_grade = '{luma_on: horizontal_grade.luma_on[1], chroma_on: horizontal_grade.chroma_on[1],
@@ -437,17 +454,23 @@ module ilf_deblock import ilf_pkg::*; (
     if (first) begin
       if (flush_bottom)
         left_grade <= '0;
-      else if (from_store)
-        left_grade <= left_grade_store[ly[3:0]];
-      else
+      else if (!from_store)
         left_grade <= previous_grade;
     end
-    if (hand) begin
+    if (at_3 && from_store && !flush_bottom)
+      left_grade <= half_grade_t'(ep_grade);
+    if (hand)
       previous_grade <= right_grade;
-      if (to_store && !flush_bottom)
-        for (int i = 0; i < 16; i++)
-          if (ly_select[i])
-            left_grade_store[i] <= right_grade;
+  end
+
+  // EDGE-PARAMETER WRITE DATA
+  always_ff @(posedge clk) begin
+    if (first) begin
+      ep_high <= '0;
+      for (int u = 0; u < 4; u++)
+        ep_low[u] <= u == 32'(ux[1:0]) || u == 3 ? {record.qp, record.intra} : edge_acc[u % 3];
+    end else if (grade_write) begin
+      {ep_high, ep_low} <= right_grade;
     end
   end
 
@@ -917,6 +940,11 @@ module ilf_deblock import ilf_pkg::*; (
   logic [61:0] luma_word;
   logic [59:0] chroma_word;
   logic write_comp;
+  logic [61:0] luma_store_data;
+  logic [59:0] chroma_store_data;
+
+  assign csl_wdata = {2'b00, luma_store_data};
+  assign csc_wdata = {4'b0000, chroma_store_data};
 
   always_ff @(posedge clk) begin
     if (at_signs) begin
@@ -957,8 +985,8 @@ module ilf_deblock import ilf_pkg::*; (
       csc_we <= 1'b0;
       csc_addr <= {t[2], ly[3:0], t[1:0]};
     end
-    csl_wdata <= {2'b00, luma_word};
-    csc_wdata <= {4'b0000, chroma_word};
+    luma_store_data <= luma_word;
+    chroma_store_data <= chroma_word;
 
     if (active && to_store && overflow && store_writing) begin
       if (!write_index[2])

@@ -20,7 +20,8 @@ module ilf_edge import ilf_pkg::*; #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [LATENCY-1:0] chroma_delay;
     sample_t [7:0] luma_out;
-    sample_t [7:0] chroma_out;
+    logic [1:0] chroma_changed;
+    sample_t [3:0] chroma_inner;
 
     always_ff @(posedge clk) begin
       chroma_delay <= {chroma_delay[LATENCY-2:0], chroma[lane]};
@@ -41,11 +42,22 @@ module ilf_edge import ilf_pkg::*; #(
       .line_in(line_in[lane]),
       .alpha(alpha[lane]),
       .beta(beta[lane]),
-      .line_out(chroma_out)
+      .changed(chroma_changed),
+      .inner_out(chroma_inner)
     );
 
     // The lane select sits after the lane registers and adds one mux to the output path.
-    assign line_out[lane] = chroma_delay[LATENCY-1] ? chroma_out : luma_out;
+    always_comb begin
+      line_out[lane] = luma_out;
+      if (chroma_delay[LATENCY-1] && chroma_changed[0]) begin
+        line_out[lane][3] = chroma_inner[1];
+        line_out[lane][4] = chroma_inner[2];
+      end
+      if (chroma_delay[LATENCY-1] && chroma_changed[1]) begin
+        line_out[lane][2] = chroma_inner[0];
+        line_out[lane][5] = chroma_inner[3];
+      end
+    end
   end
 
 endmodule

@@ -5,7 +5,8 @@ module ilf_edge_chroma_lane import ilf_pkg::*; (
   input sample_t [7:0] line_in,
   input logic [ALPHA_BITS-1:0] alpha,
   input logic [BETA_BITS-1:0] beta,
-  output sample_t [7:0] line_out
+  output logic [1:0] changed,          // [0] L0 and R0, [1] L1 and R1
+  output sample_t [3:0] inner_out      // L1, L0, R0, R1 at positions 2 to 5
 );
 
   localparam int LATENCY = 2;
@@ -19,7 +20,7 @@ module ilf_edge_chroma_lane import ilf_pkg::*; (
     return forward < 0 && backward < 0;
   endfunction
 
-  // Positions 0 and 7 carry luma only and pass through.
+  // Positions 0 and 7 carry luma only.
   logic [15:0] l2, l1, l0, r0, r1, r2;   // zero-extended for the filter sums
 
   always_comb begin
@@ -63,7 +64,6 @@ module ilf_edge_chroma_lane import ilf_pkg::*; (
   end
 
   logic on_1;
-  sample_t [7:0] line_1;
   logic weak_1;
   logic strong_1;
   sample_t weak_l0_1, weak_r0_1;
@@ -71,7 +71,6 @@ module ilf_edge_chroma_lane import ilf_pkg::*; (
 
   always_ff @(posedge clk) begin
     on_1 <= on;
-    line_1 <= line_in;
     weak_1 <= l_near && r_near;
     strong_1 <= l_far && r_far && r_flat && l_flat && across;
     weak_l0_1 <= weak_l0[13:4];
@@ -81,22 +80,11 @@ module ilf_edge_chroma_lane import ilf_pkg::*; (
   end
 
   // SELECT
-  sample_t [7:0] filtered;
-
-  always_comb begin
-    filtered = line_1;
-    if (on_1 && weak_1) begin
-      filtered[3] = weak_l0_1;
-      filtered[4] = weak_r0_1;
-      if (strong_1) begin
-        filtered[2] = strong_l1_1;
-        filtered[5] = strong_r1_1;
-      end
-    end
-  end
-
+  // Only the changed samples leave the lane. The rest of a chroma line comes out of the luma lane,
+  // which is off for it and passes the line through.
   always_ff @(posedge clk) begin
-    line_out <= filtered;
+    changed <= {on_1 && weak_1 && strong_1, on_1 && weak_1};
+    inner_out <= {strong_r1_1, weak_r0_1, weak_l0_1, strong_l1_1};
   end
 
 endmodule
