@@ -142,7 +142,7 @@ What each step keeps
 ~~~~~~~~~~~~~~~~~~~~
 
 Inside a CTU the step to the left is the previous step and the step above is 16 steps
-back. The window keeps, in registers:
+back. The window keeps these in registers:
 
 ======================= =========================================================== ===============
 Store                   Contents                                                    Luma, chroma
@@ -151,15 +151,40 @@ left samples            reconstructed columns 4 to 7 of the previous unit       
                         (chroma columns 1 to 3)
 left results            deblocked columns 6 and 7 of the previous horizontal        2x8, 3x4 x2
                         region, and its vertical row 4 (chroma columns 1 to 3)
-vertical row store      rows 4 to 7 of each vertical region of the unit row above   4x128, 3x64 x2
-                        (chroma rows 1 to 3)
-deblocked row store     row 7 of each horizontal region of the unit row above       1x129, 2x64 x2
-                        (chroma rows 2 and 3), with the previous CTU's column 123
-above records           the 16 records of the unit row above in this CTU            16 x 94 bits
-left records            the 16 records of the previous CTU's last unit column        16 x 94 bits
-left top grades         grade and thresholds of the top edge's right half of the    17 x 49 bits
-                        previous unit, and of the previous CTU's last column
+left records            the 16 records of the previous CTU's last unit column        16 x 82 bits
+previous grade          the top edge's right half of the previous unit              1 x 47 bits
 ======================= =========================================================== ===============
+
+The rest lives in spare memory words. The row stores and the records of the unit row
+above take one slot for each unit column in the chroma line buffer. The grades of the
+previous CTU's last unit column take words 240 to 255 of the edge-parameter memory.
+
+Row stores
+~~~~~~~~~~
+
+Each unit column of a CTU, and the right flush column, has a slot of seven words in
+the chroma line buffer. Slot s is words 7s to 7s+6 of the spare area, word j in macro
+j mod 8 at address 240 + j/8, so the seven words are in seven macros. The fields are
+packed from bit 0 in the order in which they become final:
+
+================ ============================================== =====
+Field            Contents                                       Bits
+================ ============================================== =====
+vertical         rows 4 to 7 of the vertical region             320
+vertical chroma  rows 1 to 3, both components                   240
+deblocked        row 7 of the horizontal region                 80
+deblocked chroma rows 2 and 3, both components                  160
+record           QP, intra, pictures and motion of the unit     82
+================ ============================================== =====
+
+- A step reads its slot in one operation at its cycle 1 and takes it at cycle 2
+  through a rotation mux.
+- It writes word k at cycle 15 + k. The last word is written in the cycle that may
+  start the next step, whose registers change only at the end of it.
+- The first unit row of a CTU reads no slot, and the last unit row above another CTU
+  row and the bottom flush row write none. So no slot is read before it is written in
+  the picture, and the operations miss the line-buffer reads (cycle 3) and writes
+  (cycles 21 and 22).
 
 Across CTU boundaries
 ~~~~~~~~~~~~~~~~~~~~~
@@ -174,11 +199,13 @@ Column store word k      Contents                                               
 luma, k = 0 to 127       reconstructed (124..127, k), vertical result (123, k),    62    k
                          deblocked (123, k-4), sign of (123, k-4) against its
                          left neighbour in CTU c's direction
-chroma, k = 0 to 63      reconstructed (61..63, k), deblocked (59..61, k-3)        60    64 x
+chroma, k = 0 to 63      reconstructed (61..63, k), deblocked (59..61, k-2)        60    64 x
                                                                                            component + k
 ======================== ========================================================= ===== =====
 
-Rows k-4 below 0 are the last four rows of the CTU row above. Column store words are
+Rows k-4 (k-2 for chroma) below 0 are the last rows of the CTU row above. When the
+picture's height is a multiple of 128, the bottom flush row needs words 128 to 131
+(chroma 64 and 65), which are kept in registers instead. Column store words are
 written in the steps of the CTU's last unit column and read in the first unit column
 of the next CTU, unit row by unit row, so each word is read before it is written
 again.
@@ -197,9 +224,9 @@ known from the second header beat. That beat also gives the CTU below's full
 parameters for chroma row 60, which takes them and is offset in this CTU row.
 
 A luma line-buffer word holds three columns (3 x 42 bits), so 128 columns per CTU do
-not fall on word boundaries. A word is written when its last column is final. The
-word that is unfinished at the end of a CTU's writes is held in a register, and the
-next CTU completes and writes it. Chroma words hold two columns of both components
+not fall on word boundaries. A word is written when its last column is final. The one
+or two entries of the word that is unfinished at the end of a CTU's writes are held in
+a register (84 bits), and the next CTU completes and writes the word. Chroma words hold two columns of both components
 (4 x 32 bits) and fall on CTU boundaries.
 
 The column values that cross into the next CTU's line-buffer writes (luma column 123
@@ -215,20 +242,37 @@ Instance                 Macro           Count Use
 u_lbuf_luma_0 to 9       fakeram_256x128 10    luma line buffer: word w in macro w mod 10,
                                                address w / 10
 u_lbuf_chroma_0 to 7     fakeram_256x128 8     chroma line buffer: word w in macro w mod
-                                               8, address w / 8
+                                               8, address w / 8; row stores at addresses
+                                               240 to 254
 u_edge_params            fakeram_256x64  1     QP and intra of the last unit row, 4 units
-                                               a word
+                                               a word, words 0 to 239; left grades,
+                                               words 240 to 255
 u_colstore_luma          fakeram7_128x64 1     luma column store
 u_colstore_chroma        fakeram7_128x64 1     chroma column store
 ======================== =============== ===== ==========================================
 
 The luma line buffer holds 7680 columns in exactly 2560 words. The chroma line buffer
-holds 3840 chroma columns of both components in 1920 of its 2048 words, and the rest
-stay unused.
+holds 3840 chroma columns of both components in 1920 of its 2048 words. The row stores
+take 119 of the other 128, and the last nine stay unused.
 Consecutive words are in different macros, so the horizontal pass reads the three or
 four words of its eight columns in one cycle. The read is one cycle: from the address
 register through the collar's input mux, the macro and the bank mux, to the
 horizontal pass's input register.
+
+Memory words are laid out as follows, the first field listed in the highest bits:
+
+==================== =================================================================
+Word                 Layout
+==================== =================================================================
+luma line buffer     three entries {sign, p3, p2, p1, p0} of 42 bits, column 3w at
+                     [41:0]
+chroma line buffer   four entries {sign, p2, p1, p0} of 32 bits: Cb 2w, Cb 2w+1, Cr 2w,
+                     Cr 2w+1 from bit 0 up
+luma column store    sign [61:60], deblocked [59:50], vertical [49:40], reconstructed
+                     [39:0]
+chroma column store  deblocked [59:30], reconstructed [29:0]
+edge parameters      unit u of the word at [16u+7:16u] = {QP, intra}
+==================== =================================================================
 
 Every macro is wrapped with its BIST collar (``sram_256x128``, ``sram_256x64``,
 ``sram_128x64``). The collar's input mux is the only cell between the functional
