@@ -68,6 +68,10 @@ $(FLOW_DIR)/placed.png: $(STAMPS)/picture.sha
 	/usr/bin/time -f "picture %e s" -o $(LOGS)/picture.time $(IMAGE_RUN) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
 picture: $(FLOW_DIR)/placed.png
 
+# The README's picture is the layout picture at a third of its size, generated here and committed.
+layout-picture: $(FLOW_DIR)/placed.png
+	$(PYTHON) scripts/shrink_png.py $(FLOW_DIR)/placed.png doc/layout.png 3
+
 check-floorplan: $(FLOW_DIR)/6_detail_place.def
 	$(PYTHON) flow/check_floorplan.py $<
 
@@ -97,7 +101,22 @@ clean:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def \
 	    $(FLOW_DIR)/*.v $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.json $(FLOW_DIR)/*.txt $(FLOW_DIR)/*.png $(FLOW_DIR)/turned
 
-# Bench, model and sign-off targets live in further tools/*.mk files and add to ALL_TARGETS.
+# MODEL, BENCH AND SIGN-OFF
+include model/model.mk
+
+.PHONY: bench function ci
+bench:
+	bash tools/run_bench.sh
+
+# The sign-off command's function checks on the RTL and bench, with their own output folder.
+function:
+	$(SIGNOFF) run signoff/bigfork_ilf.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+# What CI runs on every landing.
+ci:
+	bash scripts/ci.sh
+
+# Further tools/*.mk files add their targets to ALL_TARGETS.
 ALL_TARGETS := place picture check-floorplan
 -include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
 all: $(ALL_TARGETS)

@@ -4,12 +4,8 @@ read_def $::env(FLOW_DIR)/6_detail_place.def
 
 # IMAGE
 # The supply grid would cover the cells, so it is left out of the picture.
-set resolution 0.2
-if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
-set picture $::env(FLOW_DIR)/placed.png
-if {[info exists ::env(PICTURE_FILE)]} { set picture $::env(PICTURE_FILE) }
-save_image -resolution $resolution \
+save_image -resolution 0.2 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Layers/M5 false} -display_option {Layers/M6 false} -display_option {Layers/M7 false} \
     -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
-    $picture
+    $::env(FLOW_DIR)/placed.png
