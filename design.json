@@ -59,7 +59,8 @@
       "+test=grading +seed=5",
       "+test=sao_rows +seed=6",
       "+test=ctu_edges +seed=7",
-      "+test=stray +seed=8"
+      "+test=stray +seed=8",
+      "+test=corners +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -196,6 +196,22 @@ def case_small():
     return [first, second]
 
 
+def case_corners():
+    """Every pair of vertically adjacent SAO types at every CTU column modulo 3, near SAO neighbourhood corners."""
+    first = make_picture(1901, Settings(520, 264, 10), profile={"intra": 0.5})
+    kinds = (SAO_EO_0, SAO_EO_90, SAO_EO_135, SAO_EO_45, SAO_BAND)
+    s = first.settings
+    for row in range(s.ctus_down):
+        for column in range(s.ctus_across):
+            for comp in range(3):
+                set_kind(first, column, row, comp, kinds[(column + 2 * row + comp) % len(kinds)])
+    second = make_picture(1902, Settings(8, 8, 10))
+    third = make_picture(1903, Settings(136, 136, 8), profile={"intra": 0.5})
+    for picture in (second, third):
+        ensure_all_types(picture)
+    return [first, second, third]
+
+
 def case_hd1080():
     picture = make_picture(1801, Settings(1920, 1080, 10))
     ensure_all_types(picture)
@@ -211,6 +227,7 @@ CASES = {
     "sao_rows": case_sao_rows,
     "ctu_edges": case_ctu_edges,
     "small": case_small,
+    "corners": case_corners,
 }
 EXTRA_CASES = {"hd1080": case_hd1080}
 

@@ -1163,7 +1163,7 @@ module bigfork_ilf_tb;
       "regs": test_regs();
       "stress": test_stress();
       "stray": test_stray();
-      "wide", "grading", "sao_rows", "ctu_edges", "small", "sizes", "two_pict": test_case(test_name);
+      "wide", "grading", "sao_rows", "ctu_edges", "small", "sizes", "two_pict", "corners": test_case(test_name);
       default: error($sformatf("unknown test %s", test_name));
     endcase
 

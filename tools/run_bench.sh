@@ -43,6 +43,7 @@ runs=(
   "+test=sao_rows +seed=6"
   "+test=ctu_edges +seed=7"
   "+test=stray +seed=8"
+  "+test=corners +seed=9"
 )
 
 logs=build/tb/logs/$simulator
