@@ -147,3 +147,70 @@ Second review
      - moderate
      - Writes blocked by ``scan_en`` instead of ``test_mode``, so capture cycles can write and read the macros through the bank muxes
      - not covered: no test patterns exist yet
+
+Review of the changed plan
+--------------------------
+
+The adoption of AVS3's shifted SAO regions and the move of the row stores into spare
+memory words were reviewed in the same way. Where the case passed on the design as it
+stood, the plan's text was corrected and the design left alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - The chroma p2 sign at an odd unit column compares a neighbour that the next step's vertical edge still changes
+     - serious
+     - Already handled: a sign is computed in the SAO step that covers its sample, once its neighbours are final; the plan now says so
+     - ``corners`` (one such sample with a changed sign)
+   * - T2
+     - The SAO neighbourhood's top-left corner inside a CTU has no source once the previous step overwrote its slot (an 8x8 picture)
+     - serious
+     - Already handled: the previous step keeps the corner values it read; now in the plan's store table
+     - ``corners`` (8x8 picture), ``small``
+   * - T3
+     - The same corner at CTU boundaries and at a CTU row's first unit row is neither in the column store nor read from the line buffer
+     - serious
+     - Already handled by registers kept from the read that brought the values; plan updated
+     - ``corners``, ``workload``, ``sao_rows``
+   * - T4
+     - Luma column 123 of a CTU is offset in the next CTU with parameters that no store holds
+     - serious
+     - Already handled: the previous CTU's parameters are kept; now in the store table
+     - ``corners``, ``ctu_edges``
+   * - T5
+     - When the width is not a multiple of 3 the last luma line-buffer word is never written
+     - serious
+     - Already handled: the picture's last column completes the word; plan text added
+     - ``workload`` (640 wide), ``corners`` (520 wide)
+   * - T6
+     - With ``LANES`` = 5 a step's slot read meets the previous step's line-buffer write on one macro port
+     - moderate
+     - Not applicable: the core is built for four lanes and other values stop elaboration; the plan states it
+     - elaboration check in ``ilf_edge`` and the core
+   * - T7
+     - Back-to-back pictures: one settings copy would give the last steps of picture A the settings of B
+     - moderate
+     - Already handled: the copy travels with the header and is taken when the picture starts; plan text added
+     - ``two_pict``, ``sizes``, ``+test=stress``
+   * - T8
+     - The second header beat needs the engine to parse one CTU row ahead
+     - moderate
+     - Open with the SoC: stated as an obligation in the integration notes; no fix fits the listed macros
+     - none (integration)
+   * - T9
+     - Beats of used kinds out of place, and the withdrawal of ``fsw_valid`` at reset, have no stated outcome
+     - moderate
+     - Specified: out-of-place beats are outside the link rules and undefined until reset and a first-CTU header; reset withdraws the offered beat
+     - ``+test=reset``, ``+test=stray``
+   * - T10
+     - The motion rule could be read as passing on either pairing
+     - moderate
+     - Specified as straight first, crossed only when the straight pairs differ
+     - ``grading``

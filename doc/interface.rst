@@ -48,7 +48,8 @@ The links
 ---------
 
 All three links transfer a beat in each cycle in which valid and ready are both 1.
-Valid, once raised, stays raised with stable data until the beat is taken. Ready may
+Valid, once raised, stays raised with stable data until the beat is taken, except
+that a reset of the block withdraws ``fsw_valid`` and the beat it offered. Ready may
 rise and fall at any time and never depends on valid in the same cycle.
 
 A picture is a raster of 128x128 CTUs. Width and height are set by the ``PIC_SIZE``
@@ -81,6 +82,11 @@ the units' order. ``side_data[95:94]`` gives the kind of beat.
 2'b00     unit record
 2'b01     not used; such a beat is taken and dropped, and ``STATUS.SIDE_ERR`` is set
 ========= ===============================================================
+
+The engine keeps this order. A beat of a used kind out of its place (a record where a
+header is due, a first-CTU header inside a picture) is outside the link rules, and
+the block's output is then undefined until the next reset is followed by a first-CTU
+header.
 
 Header, own parameters:
 

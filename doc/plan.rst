@@ -29,10 +29,12 @@ Edge decision
 Each 8-sample edge segment on the 8x8 luma grid is graded in two 4-sample halves. P is
 the block left of or above the edge and Q the block that owns it. A half is flagged
 when Q's record marks it as a coding-unit or a transform boundary. It is active when P
-or Q is intra, or when their motion differs. Motion differs unless both blocks use the
-same pictures, matched straight (list 0 to list 0) or crossed (list 0 to list 1), and
-every motion vector of P lies within 3 quarter samples of its partner in both
-components. Coded-block flags do not grade.
+or Q is intra, or when their motion differs. The reference pairs are compared first
+straight (list 0 with list 0, list 1 with list 1). If they match, the motion differs when
+a motion vector of a list that P uses is 4 quarter samples or more from Q's vector of
+the same list in either component. Otherwise, if they match crossed (list 0 with list
+1), the same test is made on the crossed vectors. Otherwise the motion differs.
+Coded-block flags do not grade.
 
 - Luma is filtered on a flagged, active half.
 - Chroma is filtered on an active half of a coding-unit boundary that lies on the
@@ -131,6 +133,11 @@ Regions are cut by the picture. No edge is filtered at x = 0 or y = 0.
   (x = 8ux-5 and 8ux-1, y = 8uy-4 and 8uy) and one cell of each chroma component
   (x = 4ux-4, y = 4uy-3). These are the output grids of the interface.
 
+Pictures. The settings copied with a picture's first-CTU header travel with the header
+through the side-information buffer. The core starts the picture, and takes the copy,
+only when the previous picture's last output beat has been taken, so the last steps of
+one picture never see the settings of the next.
+
 Flush steps. After the last unit of each unit row in the picture's last CTU column the
 block runs a step at ux = W/8, which filters the horizontal edges of the last four
 luma columns (two chroma) and offsets the last five (four chroma). After the last unit
@@ -153,6 +160,10 @@ left results            deblocked columns 6 and 7 of the previous horizontal    
                         region, and its vertical row 4 (chroma columns 1 to 3)
 left records            the 16 records of the previous CTU's last unit column        16 x 82 bits
 previous grade          the top edge's right half of the previous unit              1 x 47 bits
+corner values           the top-left corner of the SAO neighbourhood: values and    about 140 bits
+                        signs from the slot or words that the previous step read
+previous parameters     the previous CTU's own SAO parameters and the type of the   3 x 28 bits,
+                        CTU below it, for column 123 of that CTU                    3 x 3 bits
 ======================= =========================================================== ===============
 
 The rest lives in spare memory words. The row stores and the records of the unit row
@@ -223,10 +234,15 @@ of row 124 (61), and the stored sign stands for it, since the CTU below's direct
 known from the second header beat. That beat also gives the CTU below's full
 parameters for chroma row 60, which takes them and is offset in this CTU row.
 
+A sign is computed in the SAO step that covers its sample, once every neighbour that
+it compares is final. A line-buffer word is written when the signs of all its columns
+are known.
+
 A luma line-buffer word holds three columns (3 x 42 bits), so 128 columns per CTU do
 not fall on word boundaries. A word is written when its last column is final. The one
 or two entries of the word that is unfinished at the end of a CTU's writes are held in
-a register (84 bits), and the next CTU completes and writes the word. Chroma words hold two columns of both components
+a register (84 bits), and the next CTU completes and writes the word. At the picture's
+right edge the picture's last column completes the word. Chroma words hold two columns of both components
 (4 x 32 bits) and fall on CTU boundaries.
 
 The column values that cross into the next CTU's line-buffer writes (luma column 123
@@ -294,7 +310,9 @@ Stalls come from three causes, each counted in a register: input that is late
 another (``STALL_ORDER``). Flush steps add one step per unit row at the right edge and
 one per unit column at the bottom edge, 0.3% of an 8K picture. The goal is 32 cycles
 per unit, stalls included, on the workload run. Three lanes would need exactly 32
-cycles without any stall, so ``LANES`` is 4.
+cycles without any stall, so ``LANES`` is 4. The core's schedule is written for four
+lanes: its step takes 24 cycles and the memory operations fall in fixed cycles of it,
+so other values stop elaboration with an error.
 
 Clocking and reset
 ------------------
