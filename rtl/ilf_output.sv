@@ -67,7 +67,7 @@ module ilf_output (
   assign pop = load & (count != '0) & ~hold;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst || hold)
       fsw_valid <= 1'b0;
     else if (load)
       fsw_valid <= (count != '0) & ~hold;
