@@ -50,7 +50,13 @@ read_sdc -read_dir /opt/signoff constraints/flow.sdc
 set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.10 -net_delay
 
-synthesize -effort high
+# EQUIVALENCE STAGES
+# The inner stages guide the equivalence check of the netlists against the RTL. They leave the netlist
+# unchanged, byte for byte.
+set stages $out/synth_stages
+file delete -force $stages
+
+synthesize -effort high -stages $stages
 report_results > $out/synth_results.rpt
 report_cell_usage > $out/synth_cells.rpt
 report_estimate > $out/synth_estimate.rpt

@@ -1,0 +1,47 @@
+EQCHECK := eqcheck
+EQUIV_DIR := build/equiv
+EQUIV_TOP := bigfork_ilf
+EQUIV_BUDGET := 1800
+EQUIV_STAGES = $(FLOW_DIR)/synth_stages
+
+.PHONY: equiv-synth equiv-placed equiv-refuses
+
+# NETLISTS FROM THE ROUTER
+# They lie beside their databases, where make clean finds them. The scan shift bench reads one too.
+$(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb tools/write_netlist.tcl
+	@NETLIST_STAGE=$* NETLIST_FILE=$@ $(PNR_RUN) -log $(FLOW_DIR)/logs/$*_netlist.log tools/write_netlist.tcl > /dev/null
+
+# REFERENCE AND JOB
+# The RTL ties scan_out low while the netlists drive it from the chains, so the port is taken off both.
+# scan_en is held at 0, which leaves the chains out of the functional logic. The stages of synthesis
+# are hard-linked into the inputs folder, because eqcheck takes its inputs only from a folder below
+# its own and never through a symbolic link.
+define equiv_prepare
+	@rm -rf $(EQUIV_DIR)/$(1)
+	@mkdir -p $(EQUIV_DIR)/$(1)/in
+	@$(GATESYN) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(FLOW_LIBS)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/$(1)/in/ref.findings -o $(EQUIV_DIR)/$(1)/in/ref.v $(RTL_FILES) \
+	    > $(EQUIV_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1)/ref.log; echo "$(2): FAIL (no reference)"; exit 1; }
+	@$(PYTHON) tools/netlist_copy.py $(3) $(EQUIV_DIR)/$(1)/in/net.v --top $(EQUIV_TOP) --drop-port scan_out $(4)
+	@if [ -d $(EQUIV_STAGES) ]; then cp -al $(EQUIV_STAGES) $(EQUIV_DIR)/$(1)/in/stages 2>/dev/null || \
+	    cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/$(1)/in/stages; fi
+	@$(PYTHON) tools/equiv.py write $(EQUIV_DIR)/$(1) --top $(EQUIV_TOP) --lib $(FLOW_LIBS) --clock clk \
+	    --constant scan_en=0 --threads $(THREADS) --budget $(EQUIV_BUDGET)
+endef
+
+# CHECKS
+equiv-synth: $(FLOW_DIR)/synth.v
+	$(call equiv_prepare,synth,$@,$<)
+	@$(PYTHON) tools/equiv.py run $(EQUIV_DIR)/synth --name $@ --eqcheck $(EQCHECK)
+
+equiv-placed: $(FLOW_DIR)/5_scan_stitch.v
+	$(call equiv_prepare,placed,$@,$<)
+	@$(PYTHON) tools/equiv.py run $(EQUIV_DIR)/placed --name $@ --eqcheck $(EQCHECK)
+
+# The placed netlist with the gate that drives reg_ack given another function (an inverter turned
+# into a buffer). This passes only when the check finds the difference (exit 1).
+equiv-refuses: $(FLOW_DIR)/5_scan_stitch.v
+	$(call equiv_prepare,refuses,$@,$<,--change-driver reg_ack)
+	@$(PYTHON) tools/equiv.py run $(EQUIV_DIR)/refuses --name $@ --eqcheck $(EQCHECK) --expect-difference
+
+ALL_TARGETS += equiv-synth equiv-placed
