@@ -104,9 +104,12 @@ clean:
 # MODEL, BENCH AND SIGN-OFF
 include model/model.mk
 
-.PHONY: bench function ci
+.PHONY: bench bist-fault function ci
 bench:
 	bash tools/run_bench.sh
+
+bist-fault:
+	bash tools/run_bench.sh --runs bist_fault
 
 # The sign-off command's function checks on the RTL and bench, with their own output folder.
 function:

@@ -33,6 +33,18 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# EXTRA BENCH
+# One faulty macro of each kind for BIST, and a full-width picture.
+[[extra_bench]]
+top = "bigfork_ilf_tb"
+files = ["tb/bigfork_ilf_tb.sv"]
+plusargs = [
+  "+test=bist_fault +bist_fault=u_lbuf_luma_3",
+  "+test=bist_fault +bist_fault=u_edge_params",
+  "+test=bist_fault +bist_fault=u_colstore_chroma",
+  "+test=full_width",
+]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -277,6 +277,97 @@ module bigfork_ilf_tb;
     end
   endfunction
 
+  // PLAIN PICTURES
+  // Every unit is inter coded with the same picture and motion as its neighbors and SAO is off, so no
+  // edge is filtered and every output sample equals its input sample.
+  function automatic logic [9:0] plain_sample(int component, int x, int y);
+    int unsigned h = 32'(x) * 32'h9E37_79B1 ^ 32'(y) * 32'h85EB_CA77 ^ 32'(component) * 32'hC2B2_AE3D;
+    h ^= h >> 15;
+    h *= 32'h2C1B_3C6D;
+    h ^= h >> 12;
+    return h[9:0];
+  endfunction
+
+  function automatic logic [159:0] plain_block(int component, int x0, int y0);
+    logic [159:0] beat;
+    for (int i = 0; i < 16; i++)
+      beat[10*i +: 10] = plain_sample(component, x0 + i % 4, y0 + i / 4);
+    return beat;
+  endfunction
+
+  function automatic logic [187:0] plain_cell(int component, int x0, int y0, int width, int height);
+    int x = x0 < 0 ? 0 : x0;
+    int y = y0 < 0 ? 0 : y0;
+    logic [159:0] data = '0;
+    for (int r = 0; r < 4; r++)
+      for (int c = 0; c < 4; c++)
+        if (x + c < x0 + 4 && x + c < width && y + r < y0 + 4 && y + r < height)
+          data[10*(4*r + c) +: 10] = plain_sample(component, x + c, y + r);
+    return {2'(component), 13'(x), 13'(y), data};
+  endfunction
+
+  function automatic void add_plain_picture(int width, int height);
+    picture_t picture;
+    int unit_base = (rec_stream.size() + 5) / 6;
+    int records = 0;
+    int ctus_across = (width + 127) / 128;
+    int ctus_down = (height + 127) / 128;
+    logic [95:0] record;
+
+    picture.width = width;
+    picture.height = height;
+    picture.size = {3'd0, 13'(height), 3'd0, 13'(width)};
+    picture.cfg = '0;
+    picture.chroma = '0;
+    picture.units = (width / 8) * (height / 8);
+    picture.out_count = output_beats(width, height);
+    picture.rec_first = rec_stream.size();
+    picture.side_first = side_stream.size();
+    picture.out_first = out_stream.size();
+
+    // list 0 picture 1, zero motion, QP 32, coding-unit and transform edges on every side
+    record = {2'b00, 1'b0, 1'b1, 4'd1, 1'b0, 4'd0, 64'd0, 7'd32, 8'hFF, 1'b0, 3'b000};
+
+    // input stream
+    for (int cy = 0; cy < ctus_down; cy++)
+      for (int cx = 0; cx < ctus_across; cx++) begin
+        side_stream.push_back({2'b11, cy == 0 && cx == 0, 93'd0});
+        side_unit.push_back(unit_base + records);
+        side_stream.push_back({2'b10, 94'd0});
+        side_unit.push_back(unit_base + records);
+        for (int ly = 0; ly < 16 && 128 * cy + 8 * ly < height; ly++)
+          for (int lx = 0; lx < 16 && 128 * cx + 8 * lx < width; lx++) begin
+            int x = 128 * cx + 8 * lx;
+            int y = 128 * cy + 8 * ly;
+            rec_stream.push_back(plain_block(0, x, y));
+            rec_stream.push_back(plain_block(0, x + 4, y));
+            rec_stream.push_back(plain_block(0, x, y + 4));
+            rec_stream.push_back(plain_block(0, x + 4, y + 4));
+            rec_stream.push_back(plain_block(1, x / 2, y / 2));
+            rec_stream.push_back(plain_block(2, x / 2, y / 2));
+            side_stream.push_back(record);
+            side_unit.push_back(unit_base + records);
+            records++;
+          end
+      end
+
+    // output grids
+    for (int j = 0; j < height / 4; j++)
+      for (int i = -1; i < width / 4; i++)
+        out_stream.push_back(plain_cell(0, 3 + 4 * i, 4 * j, width, height));
+    for (int component = 1; component < 3; component++)
+      for (int j = -1; j < height / 8; j++)
+        for (int i = 0; i < width / 8; i++)
+          out_stream.push_back(plain_cell(component, 4 * i, 1 + 4 * j, width / 2, height / 2));
+
+    picture.rec_end = rec_stream.size();
+    picture.side_end = side_stream.size();
+    watchdog_limit += 200 * picture.units;
+    pictures.push_back(picture);
+    $display("plain picture %0dx%0d: %0d units, %0d output beats", width, height, picture.units,
+             out_stream.size() - picture.out_first);
+  endfunction
+
   // CYCLE COUNT
   // Tasks drive and sample on the falling edge, because Verilator can resume a task waiting on the
   // rising edge after the design's nonblocking updates. Cycle n lies between rising edges n and
@@ -775,7 +866,7 @@ module bigfork_ilf_tb;
     reg_write(ADDR_STATUS, 32'h0000_0007);
   endtask
 
-  task automatic run_bist(output int cycles);
+  task automatic run_bist(output int cycles, input logic [31:0] expected_fail = '0);
     logic [31:0] status, fail;
     longint start_cycle;
     longint last_busy = -1;
@@ -798,8 +889,8 @@ module bigfork_ilf_tb;
       if (busy_seen && !fail_read && cycle - start_cycle > 1000) begin
         reg_read(ADDR_BIST_FAIL, fail);
         fail_read = 1'b1;
-        if (fail !== '0)
-          error($sformatf("BIST_FAIL %h during the test", fail));
+        if ((fail & ~expected_fail) !== '0)
+          error($sformatf("BIST_FAIL %h during the test, %h expected at most", fail, expected_fail));
       end
       if (cycle - start_cycle > 2 * BIST_LIMIT) begin
         error("BIST_DONE not seen");
@@ -822,7 +913,7 @@ module bigfork_ilf_tb;
       error("BIST_FAIL not read during the test");
     if (bist_ready_seen >= 0 && bist_ready_seen <= last_busy)
       error($sformatf("input ready at cycle %0d while BIST_BUSY", bist_ready_seen));
-    reg_check(ADDR_BIST_FAIL, '0, '1, "BIST result");
+    reg_check(ADDR_BIST_FAIL, expected_fail, '1, "BIST result");
   endtask
 
   // TESTS
@@ -1128,6 +1219,70 @@ module bigfork_ilf_tb;
     reg_check(ADDR_STATUS, '0, 32'h0000_0317, "SIDE_ERR cleared");
   endtask
 
+  // The macro named by +bist_fault holds a read bit at 1, so its BIST_FAIL bit must be the only one set.
+  task automatic test_bist_fault();
+    string macro;
+    int index;
+    int cycles;
+    int ticket;
+    logic [31:0] expected_fail;
+    logic [31:0] value;
+
+    if (!$value$plusargs("bist_fault=%s", macro)) begin
+      error("+bist_fault=NAME missing");
+      return;
+    end
+    if ($sscanf(macro, "u_lbuf_luma_%d", index) == 1 && index >= 0 && index < 10)
+      expected_fail = 32'h1 << index;
+    else if ($sscanf(macro, "u_lbuf_chroma_%d", index) == 1 && index >= 0 && index < 8)
+      expected_fail = 32'h1 << (10 + index);
+    else if (macro == "u_edge_params")
+      expected_fail = 32'h1 << 18;
+    else if (macro == "u_colstore_luma")
+      expected_fail = 32'h1 << 19;
+    else if (macro == "u_colstore_chroma")
+      expected_fail = 32'h1 << 20;
+    else begin
+      error($sformatf("no macro %s", macro));
+      return;
+    end
+
+    reg_check(ADDR_BIST_FAIL, '0, '1, "BIST_FAIL after reset");
+    run_bist(cycles, expected_fail);
+    reg_check(ADDR_STATUS, 32'h1 << BIST_DONE, 32'h0000_0317, "STATUS after the first BIST");
+
+    // result held while idle
+    wait_cycles(3000);
+    reg_check(ADDR_BIST_FAIL, expected_fail, '1, "BIST_FAIL while idle");
+    reg_check(ADDR_STATUS, 32'h1 << BIST_DONE, 32'h0000_0317, "STATUS while idle");
+    reg_check(ADDR_BIST_FAIL, expected_fail, '1, "BIST_FAIL after STATUS");
+
+    // The read right behind the start falls in the lead-in of the march, long before the first compare,
+    // so it sees the result cleared.
+    ticket = ticket_next;
+    fork
+      reg_write(ADDR_BIST_CTRL, 32'h1);
+    join_none
+    wait (ticket_next > ticket);
+    reg_read(ADDR_BIST_FAIL, value);
+    if (value !== '0)
+      error($sformatf("BIST_FAIL %h right after a second start, 0 expected", value));
+    reg_check(ADDR_STATUS, 32'h1 << BIST_BUSY, 32'h0000_0317, "STATUS in the second BIST");
+    do
+      reg_read(ADDR_STATUS, value);
+    while (!value[BIST_DONE] && !value[BIST_REFUSED] && cycle < BIST_LIMIT * 4);
+    if (value[BIST_REFUSED] || !value[BIST_DONE])
+      error($sformatf("STATUS %h: second BIST not done", value));
+    reg_check(ADDR_BIST_FAIL, expected_fail, '1, "BIST_FAIL after the second BIST");
+  endtask
+
+  // Only a picture of the full width uses the last words of the luma line buffers.
+  task automatic test_full_width();
+    add_plain_picture(7680, 264);
+    ready_percent = 90;
+    run_stream();
+  endtask
+
   task automatic test_case(string name);
     void'(load_case(name));
     ready_percent = 80;
@@ -1163,6 +1318,8 @@ module bigfork_ilf_tb;
       "regs": test_regs();
       "stress": test_stress();
       "stray": test_stray();
+      "bist_fault": test_bist_fault();
+      "full_width": test_full_width();
       "wide", "grading", "sao_rows", "ctu_edges", "small", "sizes", "two_pict", "corners": test_case(test_name);
       default: error($sformatf("unknown test %s", test_name));
     endcase
