@@ -1,15 +1,17 @@
 #!/bin/bash
 # Runs every testbench run and prints PASS or FAIL for each.
-# Usage: tools/run_bench.sh [--poppy] [-f FILELIST] [+extra plusargs]
+# Usage: tools/run_bench.sh [--poppy] [--runs main|bist_fault|extra] [-f FILELIST] [+extra plusargs]
 set -u
 cd "$(dirname "$0")/.."
 
 simulator=verilator
 filelist=tb/bench.f
+run_set=main
 extra=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --poppy) simulator=poppy ;;
+    --runs) run_set=$2; shift ;;
     -f) filelist=$2; shift ;;
     *) extra+=("$1") ;;
   esac
@@ -31,7 +33,7 @@ module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, in
 endmodule
 CELL
 
-runs=(
+main_runs=(
   "+test=workload"
   "+test=bist"
   "+test=bist_refused"
@@ -45,6 +47,20 @@ runs=(
   "+test=stray +seed=8"
   "+test=corners +seed=9"
 )
+
+# The extra bench of the sign-off configuration, with one faulty macro of each kind.
+fault_runs=(
+  "+test=bist_fault +bist_fault=u_lbuf_luma_3"
+  "+test=bist_fault +bist_fault=u_edge_params"
+  "+test=bist_fault +bist_fault=u_colstore_chroma"
+)
+
+case "$run_set" in
+  main) runs=("${main_runs[@]}") ;;
+  bist_fault) runs=("${fault_runs[@]}") ;;
+  extra) runs=("${fault_runs[@]}" "+test=full_width") ;;
+  *) echo "unknown run set $run_set"; exit 2 ;;
+esac
 
 logs=build/tb/logs/$simulator
 mkdir -p "$logs"
