@@ -36,7 +36,7 @@ reg_rdata       out   32     register port, read data, valid with ``reg_ack``
 scan_en         in    1      scan shift enable, 0 in functional and BIST use
 test_mode       in    1      1 through scan test, 0 in functional and BIST use
 scan_in         in    12     scan chain inputs
-scan_out        out   12     scan chain outputs (tied low in the RTL)
+scan_out        out   12     scan chain outputs; no meaning in functional use
 =============== ===== ====== ========================================================
 
 ``fsw_ready`` drives the load enables of the output registers directly. A registered

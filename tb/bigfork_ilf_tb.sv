@@ -595,8 +595,6 @@ module bigfork_ilf_tb;
     end else if (monitors_on) begin
       if ($isunknown({rec_ready, side_ready, fsw_valid, reg_ack}))
         error("unknown handshake output");
-      if (scan_out !== '0)
-        error($sformatf("scan_out %h in functional use", scan_out));
     end
 
     // output link
