@@ -45,6 +45,17 @@ plusargs = [
   "+test=full_width",
 ]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "register write-data bits that no register field uses"
+
+[[allow]]
+what = "unread_input"
+names = ["side_data[0]", "side_data[1]", "side_data[2]"]
+reason = "the records' coded-block flags are carried on the link and do not grade edges in AVS3"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
