@@ -1,0 +1,81 @@
+# DESIGN
+foreach file $::env(FLOW_LIBS) { read_liberty $file }
+read_db $::env(FLOW_DIR)/10_finish.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_PLATFORM)/setRC.tcl
+set_dont_use {FAx1* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set reports $::env(FLOW_DIR)/reports/11_eco
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Each net's pins with their cells' places and masters, to find the nets that the repair touched.
+proc net_pins {} {
+    set pins {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+# BEFORE
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing
+set before [open $reports/before.txt w]
+puts $before "setup [sta::time_sta_ui [sta::worst_slack_cmd max]] hold [sta::time_sta_ui [sta::worst_slack_cmd min]]"
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts $before $limits
+close $before
+
+# REPAIR
+# Fillers come out first so that repair has the room, and go back once the nets are routed.
+remove_fillers
+set old_pins [net_pins]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+set touched 0
+dict for {name terms} [net_pins] {
+    if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq $terms} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+}
+puts "eco: $touched nets touched"
+global_route -end_incremental
+detailed_route -output_drc $reports/drc.rpt -or_seed 0 -droute_end_iter 64 -droute_time_limit 3600 -verbose 1
+
+# FILL AGAIN
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose -report_file_name $reports/placement.txt
+
+write_db $::env(FLOW_DIR)/11_eco.odb
+write_db $::env(FLOW_DIR)/final.odb
+write_def $::env(FLOW_DIR)/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER*} $::env(FLOW_DIR)/final.v
+
+# VIOLATIONS
+set markers 0
+if {[file exists $reports/drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/drc.rpt]]
+}
+set summary [open $reports/violations.txt w]
+puts $summary "nets touched $touched"
+puts $summary "router violations $markers"
+puts $summary "wiring faults [check_wiring]"
+close $summary
+
+set stage 11_eco
+set parasitics {extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing}
+source flow/mode_timing.tcl
