@@ -68,9 +68,11 @@ $(FLOW_DIR)/placed.png: $(STAMPS)/picture.sha
 	/usr/bin/time -f "picture %e s" -o $(LOGS)/picture.time $(IMAGE_RUN) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
 picture: $(FLOW_DIR)/placed.png
 
-# The README's picture is the layout picture at a third of its size, generated here and committed.
-layout-picture: $(FLOW_DIR)/placed.png
-	$(PYTHON) scripts/shrink_png.py $(FLOW_DIR)/placed.png doc/layout.png 3
+# The README's picture is the routed layout at a third of its size, generated here and committed.
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	PICTURE_STAGE=final $(IMAGE_RUN) -log $(LOGS)/final_picture.log flow/picture.tcl > /dev/null
+layout-picture: $(FLOW_DIR)/final.png
+	$(PYTHON) scripts/shrink_png.py $(FLOW_DIR)/final.png doc/layout.png 3
 
 check-floorplan: $(FLOW_DIR)/6_detail_place.def
 	$(PYTHON) flow/check_floorplan.py $<
@@ -114,6 +116,17 @@ bist-fault:
 # The sign-off command's function checks on the RTL and bench, with their own output folder.
 function:
 	$(SIGNOFF) run signoff/bigfork_ilf.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+# The whole sign-off: the layout to GDS, the project's own checks, then the sign-off command.
+# Every check runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: route
+	@status=0; \
+	for check in clock-check check-vt scan-shift xcheck; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(SIGNOFF) run signoff/bigfork_ilf.toml -j 6 || status=1; \
+	exit $$status
 
 # What CI runs on every landing.
 ci:

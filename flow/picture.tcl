@@ -1,6 +1,12 @@
 # DESIGN
 foreach file $::env(FLOW_LEFS) { read_lef $file }
-read_def $::env(FLOW_DIR)/6_detail_place.def
+set stage 6_detail_place
+set picture $::env(FLOW_DIR)/placed.png
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+  set picture $::env(FLOW_DIR)/$stage.png
+}
+read_def $::env(FLOW_DIR)/$stage.def
 
 # IMAGE
 # The supply grid would cover the cells, so it is left out of the picture.
@@ -8,4 +14,4 @@ save_image -resolution 0.2 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Layers/M5 false} -display_option {Layers/M6 false} -display_option {Layers/M7 false} \
     -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
-    $::env(FLOW_DIR)/placed.png
+    $picture
