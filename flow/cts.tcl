@@ -18,8 +18,10 @@ set core_bottom [microns [$core yMin]]
 set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
 set halo 2.0
+# The spine is LVT and every cell below it SLVT. An LVT tree reached 360 ps at the farthest macro, over
+# the 350 ps budget, and SLVT takes about a sixth off each stage.
 set trunk_cell BUFx16f_ASAP7_75t_L
-set leaf_cell BUFx16f_ASAP7_75t_L
+set leaf_cell BUFx16f_ASAP7_75t_SL
 
 # The logic band ends under the line-buffer row.
 set band_top $core_top
@@ -34,12 +36,6 @@ foreach inst [$block getInsts] {
 # ASAP7's width tables allow no double width on M2 to M7 (M4 goes from 24 to 120 nm), so the clock rule
 # doubles the spacing alone.
 create_ndr -name clock_double -spacing *2
-
-# CLOCK PIN
-# The floorplan centres clk on the die edge, off the M5 tracks, so half of it lies outside the die and
-# the router flags both. It is moved onto the nearest track, inside the edge, at the same corner.
-set port [[$block findBTerm clk] getBBox]
-place_pin -pin_name clk -layer M5 -location [list [microns [expr {([$port xMin] + [$port xMax]) / 2}]] 0.0] -force_to_die_boundary
 
 # MACRO CLOCK LEAVES
 # The macro clock pins are taken off the builder's sinks. Each line-buffer pair gets one leaf buffer at
@@ -139,7 +135,7 @@ foreach inst [$block getInsts] {
     }
     place_inst -name [$inst getName] -location [list $x $y]
     set gate_net [get_nets -of_objects [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"]]
-    set root [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net $gate_net -location [list $x $y] \
+    set root [insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net $gate_net -location [list $x $y] \
         -buffer_name clock_gated_ -net_name clock_gated_]
     set_dont_touch $root
     set root_net [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
@@ -161,12 +157,15 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # TREE
+# From the root in the middle of the band the builder grows binary levels of equal depth down to the
+# taps, and the leaves under them. Hand-placed taps below the root added a stage that the builder's
+# levels did not give back (358 against 322 ps at the estimate), so the symmetric part is its own.
 # The builder is kept off the data paths: with them it spent the skew limit on purpose and added
 # twice the buffers for no shorter insertion.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [list $tree_root] -no_tree_balance \
-    -root_buf BUFx24_ASAP7_75t_L -tree_buf $trunk_cell \
-    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+    -root_buf BUFx24_ASAP7_75t_SL -tree_buf $leaf_cell \
+    -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
     -max_skew 40 -max_slew 45 -sink_buffer_max_cap_derate 0.05 -no_timing
 report_cts
 detailed_placement

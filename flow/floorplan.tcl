@@ -94,18 +94,20 @@ foreach name $order {
 
 # EDGE PARAMETERS AND COLUMN STORES
 # A column in the west of the logic band, east of the input registers, with pins on the east side (MY).
+# Neighbours stand two halos apart: abutting, their corner pins on M4 break the spacing rule.
 set column_left [snap [expr {$core_left + 25.0}] $site_width]
 set column {u_colstore_luma u_edge_params u_colstore_chroma}
-set column_height 0.0
+set column_gap [expr {2 * $halo}]
+set column_height [expr {([llength $column] - 1) * $column_gap}]
 foreach name $column {
     set column_height [expr {$column_height + [microns [[[dict get $macros $name] getMaster] getHeight]]}]
 }
 set band_top [expr {$row_bottom - $halo}]
-set y [expr {$core_bottom + ($band_top - $core_bottom + $column_height) / 2}]
+set y [expr {$core_bottom + ($band_top - $core_bottom + $column_height) / 2 + $column_gap}]
 foreach name $column {
     set inst [dict get $macros $name]
-    set y [expr {$y - [microns [[$inst getMaster] getHeight]]}]
-    place_macro -macro_name [$inst getName] -location [list $column_left $y] -orientation MY
+    set y [expr {$y - $column_gap - [microns [[$inst getMaster] getHeight]]}]
+    place_macro -macro_name [$inst getName] -location [list $column_left [snap $y $row_height]] -orientation MY
 }
 
 foreach inst [$block getInsts] {
@@ -120,7 +122,8 @@ tapcell -distance 25 -halo_width_x $halo -halo_width_y $halo \
 # PINS
 # The sample and side links enter in the west, the frame-store link leaves in the east, and the
 # register and test ports use the south edge, east of clk at the southwest corner.
-place_pin -pin_name clk -layer M5 -location [list [expr {$core_left + 1.0}] 0]
+# clk is pushed inside the die edge onto an M5 track. Centred on the edge, half of it would lie outside.
+place_pin -pin_name clk -layer M5 -location [list [expr {$core_left + 1.0}] 0] -force_to_die_boundary
 set band [expr {round($core_bottom + 2)}]-[expr {round($band_top - 2)}]
 set_io_pin_constraint -region left:$band -pin_names [get_ports {rec_* side_*}]
 set_io_pin_constraint -region right:$band -pin_names [get_ports {fsw_*}]
@@ -133,7 +136,7 @@ set record [open $::env(FLOW_DIR)/floorplan.json w]
 puts $record "{"
 foreach {key value} [list \
         cell_area_um2 $cell_area macro_area_um2 $macro_area halo_area_um2 $halo_area \
-        utilization_target $utilization halo_um $halo channel_um $channel widened $widened \
+        utilization_target $utilization halo_um $halo channel_um $channel column_gap_um $column_gap widened $widened \
         core_width_um $core_width core_height_um $core_height die_width_um $die_width die_height_um $die_height] {
     puts $record "  \"$key\": [format %.4f $value],"
 }

@@ -24,7 +24,7 @@ result() {
 
 # FUNCTION
 # The sign-off command's function checks run beside the flow, on cores of their own.
-signoff run signoff/bigfork_ilf.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function \
+signoff run signoff/bigfork_ilf.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function \
   > "$logs/function.log" 2>&1 &
 function_pid=$!
 

@@ -4,6 +4,7 @@ set database [setting CLOCK_DB $::env(FLOW_DIR)/final.odb]
 set insertion_limit [setting CLOCK_INSERTION_PS 350]
 set skew_limit [setting CLOCK_SKEW_PS 80]
 set slew_limit [setting CLOCK_SLEW_PS 60]
+set tap_limit [setting CLOCK_TAP_SPREAD_PS 15]
 set report_file [setting CLOCK_REPORT $::env(FLOW_DIR)/reports/clock_check.txt]
 
 # DESIGN
@@ -38,30 +39,57 @@ proc slew {pin} {
 set sinks {}
 set slews {}
 set cells 0
-set pending [list [get_nets -of_objects [get_ports clk]]]
+set pending [list [list [get_nets -of_objects [get_ports clk]] "" 0 0]]
 set seen {}
+set parent {}
+set depth {}
+set leaves {}
 while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net driver gated level
     set pending [lrange $pending 1 end]
     foreach pin [get_pins -quiet -of_objects $net] {
         if {[get_property $pin direction] eq "output"} continue
         lappend slews [list [slew $pin] [get_full_name $pin]]
         if {[get_property $pin is_register_clock]} {
             lappend sinks $pin
+            set macro [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
+            if {!$gated && !$macro && $driver ne ""} { dict set leaves $driver 1 }
             continue
         }
         set inst [get_cells -of_objects $pin]
         set name [get_full_name $inst]
         if {[dict exists $seen $name]} continue
         dict set seen $name 1
+        dict set parent $name $driver
+        dict set depth $name [expr {$level + 1}]
         incr cells
+        set behind [expr {$gated || [llength [get_pins -of_objects $inst -filter "direction == input"]] > 1}]
         foreach out [get_pins -of_objects $inst -filter "direction == output"] {
             lappend slews [list [slew $out] [get_full_name $out]]
             set next [get_nets -quiet -of_objects $out]
-            if {[llength $next]} { lappend pending $next }
+            if {[llength $next]} { lappend pending [list $next $name $behind [expr {$level + 1}]] }
         }
     }
 }
+
+# TAPS
+# A leaf drives flop clock pins, outside the gated branch. A tap drives leaves and is not itself below
+# a tap: the bottom of the symmetric tree, whose inputs must see the same arrival.
+set tap_names {}
+dict for {leaf flag} $leaves {
+    set tap [dict get $parent $leaf]
+    if {$tap ne ""} { dict set tap_names $tap 1 }
+}
+set tap_arrivals {}
+foreach tap [dict keys $tap_names] {
+    set above [dict get $parent $tap]
+    if {$above ne "" && [dict exists $tap_names $above]} continue
+    set pin [get_pins -of_objects [get_cells $tap] -filter "direction == input"]
+    lappend tap_arrivals [list [get_property $pin arrival_max_rise] $tap [dict get $depth $tap]]
+}
+set tap_arrivals [lsort -real -index 0 $tap_arrivals]
+set tap_spread [expr {[llength $tap_arrivals] ? [lindex $tap_arrivals end 0] - [lindex $tap_arrivals 0 0] : 0.0}]
+set tap_depths [lsort -integer -unique [lmap item $tap_arrivals { lindex $item 2 }]]
 
 # INSERTION AND SKEW
 # Late arrivals of the rising edge, derates included, at every flop and macro clock pin.
@@ -87,6 +115,7 @@ set worst_slew [lindex $slews 0 0]
 set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 0 }]] / [llength $arrivals]}]
 
 set failures {}
+if {[llength $tap_arrivals] < 2 || $tap_spread > $tap_limit} { lappend failures taps }
 if {$latest > $insertion_limit} { lappend failures insertion }
 if {$skew > $skew_limit} { lappend failures skew }
 if {$worst_slew > $slew_limit} { lappend failures slew }
@@ -102,6 +131,11 @@ foreach {name group} [list flops $flop_arrivals macros $macro_arrivals] {
     if {![llength $group]} continue
     puts $report [format "%-9s %.1f to %.1f ps at %d clock pins" $name [tcl::mathfunc::min {*}$group] \
         [tcl::mathfunc::max {*}$group] [llength $group]]
+}
+puts $report [format "taps      %.1f ps spread over %d taps, %s cells deep (limit %s)" $tap_spread [llength $tap_arrivals] \
+    [join $tap_depths " to "] $tap_limit]
+foreach item [concat [lrange $tap_arrivals 0 1] [lrange $tap_arrivals end-1 end]] {
+    puts $report [format "          %6.1f ps %s" {*}[lrange $item 0 1]]
 }
 puts $report [format "skew      %.1f ps (limit %s)" $skew $skew_limit]
 puts $report [format "slew      %.1f ps worst of %d clock pins (limit %s)" $worst_slew [llength $slews] $slew_limit]
