@@ -21,14 +21,18 @@ foreach inst [$block getInsts] {
 }
 
 # CORE SIZE
-# The core holds the netlist's cells, the macros and their 2 um halos at 52%, in a 2:1 rectangle.
+# The core holds the scan netlist's cells and the macros at 52%, in a 2:1 rectangle. Flops are counted
+# at the size of their scan twin, which replaces them after the floorplan.
 set halo 2.0
 set utilization 0.52
+set plain [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
+set scan [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
 set cell_area 0.0
 set macro_area 0.0
 set halo_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {$master eq $plain} { set master $scan }
     set width [microns [$master getWidth]]
     set height [microns [$master getHeight]]
     if {[$master isBlock]} {
@@ -38,7 +42,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $width * $height}]
     }
 }
-set core_width [expr {sqrt(2 * ($cell_area + $macro_area + $halo_area) / $utilization)}]
+set core_width [expr {sqrt(2 * ($cell_area + $macro_area) / $utilization)}]
 
 # The north row needs nine pairs of line buffers plus rows of at least 15 um at each end, or those
 # short rows would get no taps.
