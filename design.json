@@ -10,6 +10,7 @@
     "rtl/ilf_edge.sv",
     "rtl/ilf_edge_chroma_lane.sv",
     "rtl/ilf_edge_luma_lane.sv",
+    "rtl/ilf_fifo.sv",
     "rtl/ilf_input.sv",
     "rtl/ilf_linebuf.sv",
     "rtl/ilf_offset.sv",
@@ -23,7 +24,8 @@
     "rtl/ilf_window.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_256x128.sv",
-    "rtl/sram_256x64.sv"
+    "rtl/sram_256x64.sv",
+    "rtl/sram_collar.sv"
   ],
   "inc": [],
   "clocks": [

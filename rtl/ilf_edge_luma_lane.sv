@@ -9,15 +9,6 @@ module ilf_edge_luma_lane import ilf_pkg::*; (
 );
 
   localparam int LATENCY = 2;
-  localparam int WIDE = 16;
-
-  function automatic logic close(logic [15:0] x, logic [15:0] y, logic [ALPHA_BITS-1:0] limit);
-    logic signed [WIDE-1:0] forward;
-    logic signed [WIDE-1:0] backward;
-    forward = $signed(x) - $signed(y) - $signed(WIDE'(limit));
-    backward = $signed(y) - $signed(x) - $signed(WIDE'(limit));
-    return forward < 0 && backward < 0;
-  endfunction
 
   logic [15:0] l3, l2, l1, l0, r0, r1, r2, r3;   // zero-extended for the filter sums
 
@@ -44,14 +35,14 @@ module ilf_edge_luma_lane import ilf_pkg::*; (
   always_comb begin
     beta_wide = ALPHA_BITS'(beta);
     flat_limit = ALPHA_BITS'(beta[BETA_BITS-1:2]) + 1'b1;
-    l_near = close(l1, l0, beta_wide);
-    l_far = close(l2, l0, beta_wide);
-    r_near = close(r0, r1, beta_wide);
-    r_far = close(r0, r2, beta_wide);
-    l_flat = close(l0, l1, flat_limit);
-    r_flat = close(r0, r1, flat_limit);
-    across = close(r0, l0, alpha);
-    middle = close(l1, r1, beta_wide);
+    l_near = within_limit(l1, l0, beta_wide);
+    l_far = within_limit(l2, l0, beta_wide);
+    r_near = within_limit(r0, r1, beta_wide);
+    r_far = within_limit(r0, r2, beta_wide);
+    l_flat = within_limit(l0, l1, flat_limit);
+    r_flat = within_limit(r0, r1, flat_limit);
+    across = within_limit(r0, l0, alpha);
+    middle = within_limit(l1, r1, beta_wide);
     l_same = l0 == l1;
     r_same = r0 == r1;
   end

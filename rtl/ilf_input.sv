@@ -15,9 +15,6 @@ module ilf_input (
   output logic [159:0] smp_data
 );
 
-  localparam int DEPTH = 16;
-  localparam int POINTER_BITS = $clog2(DEPTH);
-
   // PORT REGISTERS
   logic         valid_port;
   logic         ready_port;
@@ -56,47 +53,26 @@ module ilf_input (
   assign push = taken & armed;
 
   // SAMPLE BUFFER
-  logic [159:0]            buffer [DEPTH];
-  logic [POINTER_BITS-1:0] write_ptr;
-  logic [POINTER_BITS-1:0] read_ptr;
-  logic [POINTER_BITS:0]   count;
-  logic                    pop;
+  logic pop;
 
-  assign smp_valid = count != '0;
-  assign smp_data = buffer[read_ptr];
   assign pop = smp_valid & smp_ready;
 
-  always_ff @(posedge clk) begin
-    if (push)
-      buffer[write_ptr] <= data_port;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
-      count <= '0;
-    end else begin
-      if (push)
-        write_ptr <= write_ptr + 1'b1;
-      if (pop)
-        read_ptr <= read_ptr + 1'b1;
-      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
-    end
-  end
-
-  // READY
-  // A beat taken now is seen only next cycle, so every cycle with ready high
-  // claims a slot. The pop is left out to keep the core off this path.
-  logic [POINTER_BITS+1:0] claimed;
-
-  assign claimed = (POINTER_BITS+2)'(count) + (POINTER_BITS+2)'(push) + (POINTER_BITS+2)'(rec_ready);
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      rec_ready <= 1'b0;
-    else
-      rec_ready <= ~hold & ~bist_hold & (claimed < (POINTER_BITS+2)'(DEPTH));
-  end
+  ilf_fifo #(
+    .WIDTH            (160),
+    .DEPTH            (16),
+    .REGISTERED_READY (1'b1)
+  ) u_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .hold      (hold | bist_hold),
+    .ready     (rec_ready),
+    .push      (push),
+    .push_data (data_port),
+    .valid     (smp_valid),
+    .pop       (pop),
+    .pop_data  (smp_data),
+    .write_ptr (),
+    .read_ptr  ()
+  );
 
 endmodule

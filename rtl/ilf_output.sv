@@ -22,41 +22,35 @@ module ilf_output (
   output logic         stall_out
 );
 
-  localparam int DEPTH = 8;
-  localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int BEAT_BITS = 1 + 28 + 160;
   localparam int PICTURE_BITS = 4;
 
   // BEAT BUFFER
-  logic [BEAT_BITS-1:0]    beats [DEPTH];
-  logic [POINTER_BITS-1:0] write_ptr;
-  logic [POINTER_BITS-1:0] read_ptr;
-  logic [POINTER_BITS:0]   count;
-  logic                    push;
-  logic                    pop;
-  logic                    load;
+  logic [BEAT_BITS-1:0] beat;
+  logic                 buffered;
+  logic                 push;
+  logic                 pop;
+  logic                 load;
 
-  assign out_ready = count != (POINTER_BITS+1)'(DEPTH);
   assign push = out_valid & out_ready;
 
-  always_ff @(posedge clk) begin
-    if (push)
-      beats[write_ptr] <= {out_last, out_tag, out_data};
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
-      count <= '0;
-    end else begin
-      if (push)
-        write_ptr <= write_ptr + 1'b1;
-      if (pop)
-        read_ptr <= read_ptr + 1'b1;
-      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
-    end
-  end
+  ilf_fifo #(
+    .WIDTH            (BEAT_BITS),
+    .DEPTH            (8),
+    .REGISTERED_READY (1'b0)
+  ) u_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .hold      (1'b0),
+    .ready     (out_ready),
+    .push      (push),
+    .push_data ({out_last, out_tag, out_data}),
+    .valid     (buffered),
+    .pop       (pop),
+    .pop_data  (beat),
+    .write_ptr (),
+    .read_ptr  ()
+  );
 
   // OUTPUT REGISTERS
   // fsw_ready is used unregistered as the load enable, so the beat on the link
@@ -64,18 +58,18 @@ module ilf_output (
   logic fsw_last;
 
   assign load = ~fsw_valid | fsw_ready;
-  assign pop = load & (count != '0) & ~hold;
+  assign pop = load & buffered & ~hold;
 
   always_ff @(posedge clk) begin
     if (rst || hold)
       fsw_valid <= 1'b0;
     else if (load)
-      fsw_valid <= (count != '0) & ~hold;
+      fsw_valid <= buffered & ~hold;
   end
 
   always_ff @(posedge clk) begin
     if (pop)
-      {fsw_last, fsw_tag, fsw_data} <= beats[read_ptr];
+      {fsw_last, fsw_tag, fsw_data} <= beat;
   end
 
   assign stall_out = fsw_valid & ~fsw_ready;

@@ -73,4 +73,14 @@ package ilf_pkg;
       return SIGN_ZERO;
   endfunction
 
+  // EDGE TESTS
+  // The samples are zero-extended to 16 bits, so both differences stay in range.
+  function automatic logic within_limit(logic [15:0] x, logic [15:0] y, logic [ALPHA_BITS-1:0] limit);
+    logic signed [15:0] forward;
+    logic signed [15:0] backward;
+    forward = $signed(x) - $signed(y) - $signed(16'(limit));
+    backward = $signed(y) - $signed(x) - $signed(16'(limit));
+    return forward < 0 && backward < 0;
+  endfunction
+
 endpackage

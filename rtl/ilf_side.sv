@@ -77,35 +77,34 @@ module ilf_side
   end
 
   // BEAT BUFFER
-  logic [95:0]             beats [DEPTH];
-  pic_cfg_t                settings [DEPTH];
+  logic [95:0]             beat;
+  logic                    buffered;
+  logic                    pop;
   logic [POINTER_BITS-1:0] write_ptr;
   logic [POINTER_BITS-1:0] read_ptr;
-  logic [POINTER_BITS:0]   count;
-  logic                    pop;
 
-  always_ff @(posedge clk) begin
-    if (push)
-      beats[write_ptr] <= data_port;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_ptr <= '0;
-      read_ptr <= '0;
-      count <= '0;
-    end else begin
-      if (push)
-        write_ptr <= write_ptr + 1'b1;
-      if (pop)
-        read_ptr <= read_ptr + 1'b1;
-      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
-    end
-  end
+  ilf_fifo #(
+    .WIDTH            (96),
+    .DEPTH            (DEPTH),
+    .REGISTERED_READY (1'b1)
+  ) u_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .hold      (hold | bist_hold),
+    .ready     (side_ready),
+    .push      (push),
+    .push_data (data_port),
+    .valid     (buffered),
+    .pop       (pop),
+    .pop_data  (beat),
+    .write_ptr (write_ptr),
+    .read_ptr  (read_ptr)
+  );
 
   // SETTINGS COPY
   // The active settings load at first_taken, so a first-CTU header gets its copy
   // one cycle after the beat is written. The entry is held back for that cycle.
+  pic_cfg_t                settings [DEPTH];
   logic                    copy_pending;
   logic [POINTER_BITS-1:0] copy_slot;
   pic_cfg_t                active;
@@ -132,23 +131,10 @@ module ilf_side
   end
 
   // CORE SIDE
-  assign beat_valid = count != '0 && !(copy_pending && read_ptr == copy_slot);
-  assign beat_kind = beats[read_ptr][95:94];
-  assign beat_payload = beats[read_ptr][93:0];
+  assign beat_valid = buffered && !(copy_pending && read_ptr == copy_slot);
+  assign beat_kind = beat[95:94];
+  assign beat_payload = beat[93:0];
   assign beat_cfg = settings[read_ptr];
   assign pop = beat_valid & beat_ready;
-
-  // READY
-  // Every cycle with ready high claims a slot, as on the sample link.
-  logic [POINTER_BITS+1:0] claimed;
-
-  assign claimed = (POINTER_BITS+2)'(count) + (POINTER_BITS+2)'(push) + (POINTER_BITS+2)'(side_ready);
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      side_ready <= 1'b0;
-    else
-      side_ready <= ~hold & ~bist_hold & (claimed < (POINTER_BITS+2)'(DEPTH));
-  end
 
 endmodule

@@ -1,4 +1,4 @@
-// Column-store memory with its functional and BIST port mux.
+// Column-store memory with its BIST collar.
 module sram_128x64 (
   input  logic        clk,
   input  logic        scan_en,   // blocks writes in scan test
@@ -17,32 +17,36 @@ module sram_128x64 (
   output logic        bist_fail
 );
 
-  localparam int WIDTH = 64;
-  localparam logic [WIDTH-1:0] STRIPES = {(WIDTH / 2){2'b10}};
+  logic        macro_ce;
+  logic        macro_we;
+  logic [6:0]  macro_addr;
+  logic [63:0] macro_wdata;
+  logic [63:0] read_word;
 
-  logic             bist_in_range;
-  logic             macro_ce;
-  logic             macro_we;
-  logic [6:0]       macro_addr;
-  logic [WIDTH-1:0] macro_wdata;
-  logic [WIDTH-1:0] read_word;
-  logic [WIDTH-1:0] pattern;
-  logic             check;
-  logic             expect_pol;
-  logic             expect_bg;
-  logic             expect_odd;
-  logic [WIDTH-1:0] expected;
-
-  // PORT MUX
-  // The shared BIST sweep covers 256 words, so the upper half of it is dropped here.
-  assign bist_in_range = ~bist_addr[7];
-
-  assign pattern = {WIDTH{bist_pol}} ^ ({WIDTH{bist_bg}} & (STRIPES ^ {WIDTH{bist_addr[0]}}));
-
-  assign macro_ce = bist_sel ? bist_ce & bist_in_range : ce;
-  assign macro_we = (bist_sel ? bist_we : we) & ~scan_en;
-  assign macro_addr = bist_sel ? bist_addr[6:0] : addr;
-  assign macro_wdata = bist_sel ? pattern : wdata;
+  sram_collar #(
+    .WIDTH     (64),
+    .ADDR_BITS (7)
+  ) u_collar (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .ce          (ce),
+    .we          (we),
+    .addr        (addr),
+    .wdata       (wdata),
+    .bist_sel    (bist_sel),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_bg     (bist_bg),
+    .bist_pol    (bist_pol),
+    .bist_clr    (bist_clr),
+    .bist_fail   (bist_fail),
+    .macro_ce    (macro_ce),
+    .macro_we    (macro_we),
+    .macro_addr  (macro_addr),
+    .macro_wdata (macro_wdata),
+    .read_word   (read_word)
+  );
 
   fakeram7_128x64 u_macro (
     .rd_out  (read_word),
@@ -54,22 +58,5 @@ module sram_128x64 (
   );
 
   assign rdata = read_word;
-
-  // READ CHECK
-  always_ff @(posedge clk) begin
-    check <= bist_sel & bist_ce & ~bist_we & bist_in_range;
-    expect_pol <= bist_pol;
-    expect_bg <= bist_bg;
-    expect_odd <= bist_addr[0];
-  end
-
-  assign expected = {WIDTH{expect_pol}} ^ ({WIDTH{expect_bg}} & (STRIPES ^ {WIDTH{expect_odd}}));
-
-  always_ff @(posedge clk) begin
-    if (bist_clr)
-      bist_fail <= 1'b0;
-    else if (check && read_word != expected)
-      bist_fail <= 1'b1;
-  end
 
 endmodule

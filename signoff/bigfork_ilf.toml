@@ -23,15 +23,15 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/models/sram_behavior.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/models/sram_behavior.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["tb/models/fakeram7_128x64.sv"]
+model = ["tb/models/sram_behavior.sv", "tb/models/fakeram7_128x64.sv"]
 
 # EXTRA BENCH
 # One faulty macro of each kind for BIST, and a full-width picture.

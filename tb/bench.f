@@ -7,6 +7,7 @@ rtl/ilf_deblock.sv
 rtl/ilf_edge.sv
 rtl/ilf_edge_chroma_lane.sv
 rtl/ilf_edge_luma_lane.sv
+rtl/ilf_fifo.sv
 rtl/ilf_input.sv
 rtl/ilf_linebuf.sv
 rtl/ilf_offset.sv
@@ -21,7 +22,9 @@ rtl/ilf_window.sv
 rtl/sram_128x64.sv
 rtl/sram_256x128.sv
 rtl/sram_256x64.sv
+rtl/sram_collar.sv
 tb/models/fakeram7_128x64.sv
 tb/models/fakeram_256x128.sv
 tb/models/fakeram_256x64.sv
+tb/models/sram_behavior.sv
 tb/bigfork_ilf_tb.sv

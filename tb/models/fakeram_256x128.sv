@@ -8,27 +8,16 @@ module fakeram_256x128 (
   input  logic         ce_in
 );
 
-  logic [127:0] mem [256];
-  logic [127:0] stuck = '0;          // read bits held at 1
-
-  // FAULT INJECTION
-  // +bist_fault=NAME holds bit 0 of every read at 1 in the macro under the instance NAME.
-  initial begin
-    string name;
-    string path;
-    path = $sformatf("%m.");
-    if ($value$plusargs("bist_fault=%s", name))
-      for (int i = 0; i + name.len() + 2 <= path.len(); i++)
-        if (path.substr(i, i + name.len() + 1) == {".", name, "."})
-          stuck[0] = 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in)
-        mem[addr_in] <= wd_in;
-      rd_out <= mem[addr_in] | stuck;
-    end
-  end
+  sram_behavior #(
+    .WIDTH (128),
+    .WORDS (256)
+  ) u_memory (
+    .clk   (clk),
+    .ce    (ce_in),
+    .we    (we_in),
+    .addr  (addr_in),
+    .wdata (wd_in),
+    .rdata (rd_out)
+  );
 
 endmodule

@@ -3,30 +3,16 @@ import argparse
 import collections
 import os
 import random
+import sys
+from pathlib import Path
 
-# The model follows the AVS3 video standard (T/AI 109.2), deblocking filter clause and
-# sample adaptive offset clause.
-ALPHA = [0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1,
-         1, 1, 1, 1, 1, 2, 2, 2, 2, 2, 2, 3, 3, 3, 3, 4,
-         4, 4, 5, 5, 6, 6, 7, 7, 8, 9, 10, 10, 11, 12, 13, 15,
-         16, 17, 19, 21, 23, 25, 27, 29, 32, 35, 38, 41, 45, 49, 54, 59]
-BETA = [0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1,
-        1, 1, 1, 1, 1, 1, 2, 2, 2, 2, 2, 2, 3, 3, 3, 3,
-        4, 4, 5, 5, 5, 6, 6, 7, 8, 8, 9, 10, 11, 12, 13, 14,
-        15, 16, 17, 18, 19, 20, 21, 22, 23, 23, 24, 24, 25, 25, 26, 27]
-CHROMA_QP = list(range(42)) + [42, 42, 43, 43, 44, 44, 45, 45, 46, 46, 47,
-                               47, 48, 48, 48, 49, 49, 49, 50, 50, 50, 51]
-assert len(ALPHA) == 64 and len(BETA) == 64 and len(CHROMA_QP) == 64
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
 
-SAO_OFF, SAO_BAND, SAO_EO_0, SAO_EO_90, SAO_EO_135, SAO_EO_45 = range(6)
-
-
-def clip3(low, high, value):
-    return max(low, min(high, value))
-
-
-def sign(value):
-    return (value > 0) - (value < 0)
+from ilf_model import (  # noqa: E402
+    ALPHA, BETA, SAO_BAND, SAO_EO_0, SAO_EO_45, Record, Settings,
+    chroma_qp, clip3, filter_chroma_line, filter_luma_line, luma_qp, motion_differs, references, sign,
+    thresholds,
+)
 
 
 def sign_code(value):
@@ -39,58 +25,35 @@ def to_unsigned(value, bits):
 
 # GRADING AND THRESHOLDS
 
-def thresholds(qp, cfg):
-    shift = 0 if cfg["bit8"] else 2
-    alpha = ALPHA[clip3(0, 63, qp + cfg["alpha_offset"])] << shift
-    beta = BETA[clip3(0, 63, qp + cfg["beta_offset"])] << shift
-    return alpha, beta
-
-
-def chroma_qp(qp, delta, qp_offset):
-    c = qp + delta - qp_offset
-    if c >= 0:
-        c = CHROMA_QP[min(63, c)]
-    return max(0, c + qp_offset)
+def settings_of(cfg):
+    return Settings(width=cfg["width"], height=cfg["height"], bit_depth=8 if cfg["bit8"] else 10,
+                    alpha_offset=cfg["alpha_offset"], beta_offset=cfg["beta_offset"],
+                    cb_delta=cfg["cb_delta"], cr_delta=cfg["cr_delta"])
 
 
 def motion_compare(p, q):
     """Returns whether the motion differs and which list pairing decided it."""
-    p_pairs = [(p["l0_used"], p["l0_id"] if p["l0_used"] else 0),
-               (p["l1_used"], p["l1_id"] if p["l1_used"] else 0)]
-    q_pairs = [(q["l0_used"], q["l0_id"] if q["l0_used"] else 0),
-               (q["l1_used"], q["l1_id"] if q["l1_used"] else 0)]
-    p_mv = [(p["mv0_x"], p["mv0_y"]), (p["mv1_x"], p["mv1_y"])]
-    q_mv = [(q["mv0_x"], q["mv0_y"]), (q["mv1_x"], q["mv1_y"])]
-    used = [p["l0_used"], p["l1_used"]]
-    if p_pairs == q_pairs:
-        partner = [0, 1]
+    p_record = Record(**p)
+    q_record = Record(**q)
+    p_refs = references(p_record)
+    q_refs = references(q_record)
+    if p_refs == q_refs:
         pairing = "straight"
-    elif p_pairs == [q_pairs[1], q_pairs[0]]:
-        partner = [1, 0]
+    elif p_refs == (q_refs[1], q_refs[0]):
         pairing = "crossed"
     else:
-        return True, "other"
-    for lst in range(2):
-        if used[lst]:
-            other = q_mv[partner[lst]]
-            if abs(p_mv[lst][0] - other[0]) >= 4 or abs(p_mv[lst][1] - other[1]) >= 4:
-                return True, pairing
-    return False, pairing
-
-
-def motion_differs(p, q):
-    return motion_compare(p, q)[0]
+        pairing = "other"
+    return motion_differs(p_record, q_record), pairing
 
 
 def grade(p, q, horizontal, use_top_motion, edge_exists, chroma_grid, cfg):
-    bit_depth = 8 if cfg["bit8"] else 10
-    qp_offset = 8 * (bit_depth - 8)
+    settings = settings_of(cfg)
     cu = q["top_cu"] if horizontal else q["left_cu"]
     tu = q["top_tu"] if horizontal else q["left_tu"]
     if use_top_motion:
         differs = bool(q["top_motion"])
     else:
-        differs = motion_differs(p, q)
+        differs = motion_compare(p, q)[0]
     active = edge_exists and (p["intra"] or q["intra"] or differs)
     luma_on = 0
     chroma_on = 0
@@ -102,14 +65,11 @@ def grade(p, q, horizontal, use_top_motion, edge_exists, chroma_grid, cfg):
             luma_on |= 1 << half
         if active and cu_half and chroma_grid:
             chroma_on |= 1 << half
-    qp_y = (p["qp"] + q["qp"] + 1 - 2 * qp_offset) >> 1
     result = {"luma_on": luma_on, "chroma_on": chroma_on}
-    result["alpha_y"], result["beta_y"] = thresholds(qp_y, cfg)
+    result["alpha_y"], result["beta_y"] = thresholds(luma_qp(p["qp"], q["qp"], settings), settings)
     for name, delta in (("cb", cfg["cb_delta"]), ("cr", cfg["cr_delta"])):
-        c_p = chroma_qp(p["qp"], delta, qp_offset)
-        c_q = chroma_qp(q["qp"], delta, qp_offset)
-        qp_c = ((c_p + c_q + 1) >> 1) - qp_offset
-        result["alpha_" + name], result["beta_" + name] = thresholds(qp_c, cfg)
+        qp_c = chroma_qp(p["qp"], q["qp"], delta, settings)
+        result["alpha_" + name], result["beta_" + name] = thresholds(qp_c, settings)
     return result
 
 
@@ -130,61 +90,10 @@ def pack(fields, values):
 
 # DEBLOCKING
 
-def luma_line(line, alpha, beta):
-    l3, l2, l1, l0, r0, r1, r2, r3 = line
-    fl = (2 if abs(l1 - l0) < beta else 0) + (1 if abs(l2 - l0) < beta else 0)
-    fr = (2 if abs(r0 - r1) < beta else 0) + (1 if abs(r0 - r2) < beta else 0)
-    total = fl + fr
-    quarter = beta >> 2
-    if total == 6:
-        fs = 4 if (abs(r0 - r1) <= quarter and abs(l0 - l1) <= quarter and abs(r0 - l0) < alpha) else 3
-    elif total == 5:
-        fs = 3 if (r1 == r0 and l0 == l1) else 2
-    elif total == 4:
-        fs = 2 if fl == 2 else 1
-    elif total == 3:
-        fs = 1 if abs(l1 - r1) < beta else 0
-    else:
-        fs = 0
-    out = list(line)
-    if fs == 4:
-        out[1] = ((l3 + l2 + l1) * 2 + l0 + r0 + 4) >> 3
-        out[2] = ((l2 + l0 + l1) * 4 + l1 + r0 * 3 + 8) >> 4
-        out[3] = ((l2 + r1) * 3 + (l1 + l0 + r0) * 8 + l0 * 2 + 16) >> 5
-        out[4] = ((r2 + l1) * 3 + (r1 + r0 + l0) * 8 + r0 * 2 + 16) >> 5
-        out[5] = ((r2 + r1 + r0) * 4 + r1 + l0 * 3 + 8) >> 4
-        out[6] = ((r3 + r2 + r1) * 2 + r0 + l0 + 4) >> 3
-    elif fs == 3:
-        out[2] = (l2 * 3 + l1 * 8 + l0 * 4 + r0 + 8) >> 4
-        out[3] = (l2 + l1 * 4 + l0 * 6 + r0 * 4 + r1 + 8) >> 4
-        out[4] = (l1 + l0 * 4 + r0 * 6 + r1 * 4 + r2 + 8) >> 4
-        out[5] = (r2 * 3 + r1 * 8 + r0 * 4 + l0 + 8) >> 4
-    elif fs == 2:
-        out[3] = (l1 * 3 + l0 * 10 + r0 * 3 + 8) >> 4
-        out[4] = (l0 * 3 + r0 * 10 + r1 * 3 + 8) >> 4
-    elif fs == 1:
-        out[3] = (l0 * 3 + r0 + 2) >> 2
-        out[4] = (r0 * 3 + l0 + 2) >> 2
-    return out, fs
-
-
 def chroma_line(line, alpha, beta):
-    _, l2, l1, l0, r0, r1, r2, _ = line
-    dl = abs(l1 - l0)
-    dr = abs(r0 - r1)
-    dm = abs(r0 - l0)
-    out = list(line)
-    kind = 0
-    if dl < beta and dr < beta:
-        kind = 1
-        out[3] = (l1 * 3 + l0 * 10 + r0 * 3 + 8) >> 4
-        out[4] = (r1 * 3 + r0 * 10 + l0 * 3 + 8) >> 4
-        quarter = beta >> 2
-        if abs(l2 - l0) < beta and abs(r2 - r0) < beta and dr <= quarter and dl <= quarter and dm < alpha:
-            kind = 2
-            out[2] = (l2 * 3 + l1 * 8 + l0 * 3 + r0 * 2 + 8) >> 4
-            out[5] = (r2 * 3 + r1 * 8 + r0 * 3 + l0 * 2 + 8) >> 4
-    return out, kind
+    """The lanes carry eight positions, and a chroma line uses the middle six."""
+    inner, kind = filter_chroma_line(line[1:7], alpha, beta)
+    return [line[0]] + inner + [line[7]], kind
 
 
 # SAO
@@ -338,7 +247,7 @@ def write_edge(path, rng, count, stats):
                 out, kind = chroma_line(line, alpha, beta)
                 stats["edge chroma kind=%d" % kind] += on
             else:
-                out, fs = luma_line(line, alpha, beta)
+                out, fs = filter_luma_line(line, alpha, beta)
                 stats["edge luma fs=%d" % fs] += on
             if not on:
                 out = list(line)

@@ -31,12 +31,12 @@ run_bench() {
 }
 
 echo "seed $seed"
-run_bench tb_input "$rtl/ilf_input.sv" "$here/tb_input.sv"
-run_bench tb_side "$rtl/ilf_pkg.sv" "$rtl/ilf_side.sv" "$here/tb_side.sv"
-run_bench tb_output "$rtl/ilf_output.sv" "$here/tb_output.sv"
-run_bench tb_top "$cells" "$repo"/tb/models/fakeram*.sv "$rtl/ilf_pkg.sv" "$rtl/clock_gate.sv" \
-  "$rtl/ilf_reset.sv" "$rtl/ilf_regs.sv" "$rtl/ilf_bist.sv" "$rtl/sram_256x128.sv" \
-  "$rtl/sram_256x64.sv" "$rtl/sram_128x64.sv" "$rtl/ilf_input.sv" "$rtl/ilf_side.sv" \
+run_bench tb_input "$rtl/ilf_fifo.sv" "$rtl/ilf_input.sv" "$here/tb_input.sv"
+run_bench tb_side "$rtl/ilf_pkg.sv" "$rtl/ilf_fifo.sv" "$rtl/ilf_side.sv" "$here/tb_side.sv"
+run_bench tb_output "$rtl/ilf_fifo.sv" "$rtl/ilf_output.sv" "$here/tb_output.sv"
+run_bench tb_top "$cells" "$repo"/tb/models/*.sv "$rtl/ilf_pkg.sv" "$rtl/clock_gate.sv" \
+  "$rtl/ilf_reset.sv" "$rtl/ilf_regs.sv" "$rtl/ilf_bist.sv" "$rtl/sram_collar.sv" "$rtl/sram_256x128.sv" \
+  "$rtl/sram_256x64.sv" "$rtl/sram_128x64.sv" "$rtl/ilf_fifo.sv" "$rtl/ilf_input.sv" "$rtl/ilf_side.sv" \
   "$rtl/ilf_output.sv" "$rtl/bigfork_ilf.sv" "$here/ilf_window_stub.sv" "$here/tb_top.sv"
 
 if [ $failed -eq 0 ]; then

@@ -217,7 +217,7 @@ module tb_top;
     $display("ERROR: timeout, %0d sample units, %0d side units, %0d headers, %0d pictures done",
              sample_units, side_units, headers_taken, pictures_done);
     $display("  rec_ready %b input count %0d, side count %0d, beats_left %0d units_left %0d out_idle %b fsw_valid %b",
-             rec_ready, dut.u_input.count, dut.u_side.count, dut.u_window.beats_left,
+             rec_ready, dut.u_input.u_fifo.count, dut.u_side.u_fifo.count, dut.u_window.beats_left,
              dut.u_window.units_left, dut.out_idle, fsw_valid);
     $display("FAIL tb_top: timeout");
     $finish;
