@@ -77,6 +77,12 @@ layout-picture: $(FLOW_DIR)/final.png
 check-floorplan: $(FLOW_DIR)/6_detail_place.def
 	$(PYTHON) flow/check_floorplan.py $<
 
+# The same targets on the finished layout.
+.PHONY: check-layout
+check-layout: $(FLOW_DIR)/final.def
+	$(PYTHON) flow/check_floorplan.py $< > $(FLOW_DIR)/reports/check_layout.txt; \
+	    status=$$?; cat $(FLOW_DIR)/reports/check_layout.txt; exit $$status
+
 # The check must also refuse a bad layout: the first line buffer is turned from S to N in a copy.
 TURN_FROM ?= $(FLOW_DIR)/6_detail_place.def
 check-floorplan-refuses: $(TURN_FROM)
@@ -118,14 +124,16 @@ function:
 	$(SIGNOFF) run signoff/bigfork_ilf.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 # The whole sign-off: the layout to GDS, the project's own checks, then the sign-off command.
-# Every check runs, and the target fails if any of them failed.
+# Every check runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: route
 	@status=0; \
-	for check in clock-check check-vt scan-shift xcheck; do \
+	for check in clock-check check-vt check-layout scan-shift xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(SIGNOFF) run signoff/bigfork_ilf.toml -j 6 || status=1; \
+	$(SIGNOFF) run signoff/bigfork_ilf.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # What CI runs on every landing.

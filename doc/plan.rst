@@ -323,12 +323,64 @@ skew at SS over every flop and macro clock pin. Clock gates are ``ICGx1`` cells 
 the ``clock_gate`` wrapper, with ``test_mode`` on their test pin. The BIST controller's
 registers are gated while it is idle.
 
+The tree is built in three parts:
+
+- A spine of two LVT ``BUFx16f`` buffers runs from the clock pin east along the south
+  edge and north to the middle of the band, on M6 and M7 with double spacing. It has
+  no other load.
+- From a root buffer in the middle, the tree builder grows binary levels of equal depth
+  down to about 50 taps, and under each tap the leaf buffers, each driving up to 64
+  clock pins. These cells are SLVT. In LVT the farthest macro pin was reached at
+  360 ps, and SLVT takes about a sixth off each stage.
+- The macro clock pins hang on leaf buffers of their own, one at the south mouth of
+  each line-buffer channel and one beside each west-column macro, on double-spaced
+  wires. The builder balances them against the flops. The BIST clock gate stands in
+  the middle of its registers with a buffer beside it and a leaf for each 40 um square.
+
+ASAP7's rules allow no double-width wires on M2 to M7, so the clock rule doubles the
+spacing only. The project's clock check reads the routed layout at SS and fails
+``make signoff`` when one figure is over its limit: the latest arrival at any flop or
+macro clock pin (350 ps), the spread of those arrivals (80 ps), the spread of
+arrivals at the taps (15 ps) and the slew at any pin of the tree (60 ps).
+
 ``rst_n`` is registered once at the south edge and fanned out through registered
 copies (``ilf_reset``). Control registers take the synchronous reset and data
 registers have none. The reset must last 16 cycles: enough for the two register stages
 and for the pipelines, whose valid flags are cleared in the first cycle of the
 internal reset. The port outputs stay quiet for 4 cycles after the reset ends, while
 the copies settle.
+
+Floorplan
+---------
+
+The RTL was frozen at commit e7de5c5, and the outline was computed from its scan
+netlist and is fixed since. The netlist has 15,353 um2 of cells, every flop counted at
+the size of its ``SDFHx1`` twin, and the macros take 26,705 um2. At 52% utilization in
+a 2:1 rectangle this gives:
+
+============= ================= ===========
+Outline       Width x height    Area
+============= ================= ===========
+core          402.192 x 200.880 80,792 um2
+die           406.512 x 205.200 83,416 um2
+============= ================= ===========
+
+The core stands 2.16 um inside the die on every side. Later RTL changes need a reason
+from a report, a review or a failing test, and are placed in the same outline.
+
+- The eighteen line-buffer macros form one row along the north edge, 84 um tall, in
+  face-to-face pairs (S on the left, FS on the right) around 4 um channels. Pairs meet
+  back to back, luma takes the five middle pairs and chroma two pairs at each end.
+- The logic band below the row is about 115 um tall. The edge-parameter macro and the
+  two column stores stand in a column 25 um inside its west edge, pins facing east, two
+  halos (4 um) apart, because abutting macros put their corner pins on M4 too close.
+- Every macro has a 2 um halo, which no row enters.
+- The sample and side-information pins are on the west edge of the band, the output
+  pins on its east edge, and the register, reset and test pins on the south edge, with
+  ``clk`` westmost. Signal pins are on M4 and M5.
+- The grid has rails on M1 and M2, straps on M5 (every 2.7 um), M6 and M7, and a mesh
+  on M8 and M9 that carries the supply pins. M5 straps over the macros reach their M4
+  supply bars.
 
 Test
 ----

@@ -78,8 +78,9 @@ def main():
     check("core/aspect", abs(width / height - 2.0) < 0.01, f"{width:.2f} x {height:.2f} um")
     check("core/rows", core[0] >= die[0] and core[2] <= die[2] + 1e-6 and core[3] <= die[3] + 1e-6,
           f"rows span {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um in a {die[2]:.2f} x {die[3]:.2f} um die")
-    start = (record["cell_area_um2"] + record["macro_area_um2"] + record["halo_area_um2"]) / (width * height)
-    check("utilization/start", record["widened"] or abs(start - UTILIZATION) < 0.005, f"{start:.3f}")
+    start = (record["cell_area_um2"] + record["macro_area_um2"]) / (width * height)
+    check("utilization/start", record["widened"] or abs(start - UTILIZATION) < 0.005,
+          f"{start:.3f} of the core (scan cells, macros)")
 
     # COMPONENTS
     macros, cells = {}, []
@@ -100,7 +101,8 @@ def main():
             cells.append((unescape(name), master, box))
     check("cells/placed", None not in cells, f"{cells.count(None)} components unplaced")
     cells = [c for c in cells if c]
-    cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, _, b in cells)
+    # Fill and decap cells of a finished layout take free rows and do not count.
+    cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, m, b in cells if not m.startswith(("FILLER", "DECAP")))
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, _, b in macros.values())
     placed = (cell_area + macro_area) / (width * height)
     check("utilization/placed", placed <= PLACED_UTILIZATION_MAX, f"{placed:.3f} of the core (cells, taps, macros)")

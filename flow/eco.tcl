@@ -42,7 +42,8 @@ set old_pins [net_pins]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+# Hold keeps 10 ps in hand, because flat timing at the SoC reads hold inside a block a few ps worse.
+repair_timing -hold -hold_margin 10
 detailed_placement
 set touched 0
 dict for {name terms} [net_pins] {

@@ -60,6 +60,13 @@ set site_width 0.054
 set row_height 0.270
 set core_width [snap $core_width $site_width]
 set core_height [snap [expr {$core_width / 2}] $row_height]
+
+# The outline came out of this sum at RTL freeze and is fixed since. A later netlist is placed in the
+# same core, and the record keeps the sum for comparison.
+set computed_width $core_width
+set computed_height $core_height
+set core_width 402.192
+set core_height 200.880
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -141,6 +148,7 @@ puts $record "{"
 foreach {key value} [list \
         cell_area_um2 $cell_area macro_area_um2 $macro_area halo_area_um2 $halo_area \
         utilization_target $utilization halo_um $halo channel_um $channel column_gap_um $column_gap widened $widened \
+        computed_width_um $computed_width computed_height_um $computed_height \
         core_width_um $core_width core_height_um $core_height die_width_um $die_width die_height_um $die_height] {
     puts $record "  \"$key\": [format %.4f $value],"
 }
