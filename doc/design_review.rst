@@ -42,18 +42,18 @@ First review
    * - R5
      - A serial clock trunk puts 140 to 190 ps between its taps
      - serious
-     - Unloaded spine to the middle of the band, then a symmetric tree with LVT trunk cells
-     - not built yet (clock tree stage)
+     - Unloaded spine to the middle of the band, then a tree of equal depth to the taps; the cells below the spine are SLVT (see U3)
+     - clock check, run 006: 6.2 ps spread over 50 taps, skew 22.8 ps
    * - R6
      - Macro clock pins 84 um up a halo channel: 115 ps of slew
      - serious
-     - Face-to-face pairs in S and FS; double-width leaves to the macro clock pins
-     - orientation in ``flow/check_floorplan.py``; slew not built yet
+     - Face-to-face pairs in S and FS; leaves at the channel mouths on double-spaced wires (ASAP7 allows no double width)
+     - orientation in ``flow/check_floorplan.py``; clock check, run 006: 52.3 ps worst clock-pin slew
    * - R7
      - Sign-off's clock figures count registers only
      - serious
      - Own script over every flop and macro clock pin that fails ``make signoff`` when over
-     - not built yet
+     - ``scripts/clock_check.tcl``, seen to fail on a 5 ps skew limit; run 006: 310.2 ps insertion
    * - R8
      - Three lanes leave no room for stalls
      - serious
@@ -214,3 +214,65 @@ stood, the plan's text was corrected and the design left alone.
      - moderate
      - Specified as straight first, crossed only when the straight pairs differ
      - ``grading``
+
+Review of the clock tree and the outline
+----------------------------------------
+
+The tree's new structure, the outline fixed at RTL freeze and the freeze statement were
+reviewed on the same terms. The reviewer worked from Liberty tables and RC estimates;
+the runs named below measure the built layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - U1
+     - The output link fails at 350 ps of insertion if its 550 ps budget counts from the clock pin
+     - serious
+     - None needed: every budget counts from the mean clock arrival at the registers; the plan now says so
+     - sign-off slack and clocks checks
+   * - U2
+     - The BIST registers sit two or three stages behind the gate and would break the skew limit
+     - moderate
+     - None needed: the builder reaches the gate earlier by the delay of its branch; plan text added
+     - clock check, run 006: skew 22.8 ps over every sink, BIST registers included
+   * - U3
+     - The SLVT gain was argued per stage, though the LVT spine and the wires do not shrink
+     - moderate
+     - The plan now gives the measured insertion instead of the estimate
+     - run 006: 310.2 ps
+   * - U4
+     - Rows beside the line-buffer row lie far from the root and could spread the taps
+     - moderate
+     - None needed: the builder's levels cover them
+     - clock check, run 006: tap spread 6.2 ps
+   * - U5
+     - The clock check reads the slew at SS only, in one mode
+     - moderate
+     - No SDC limits clock-path slew, so the 60 ps limit is the plan's own and is read at SS, where slews are largest; FF and the other modes are not read
+     - none
+   * - U6
+     - A binary tree of equal depth cannot have about 50 taps
+     - minor
+     - The plan now names the depth, and the check finds the taps from the tree's shape
+     - clock check: 50 taps, all seven cells deep
+   * - U7
+     - Rounded down to the grid, the outline gives 52.06%, not 52%
+     - minor
+     - Kept: the floorplan check accepts half a point; the plan states the figure and what it counts
+     - ``check-layout``: utilization/start 0.521
+   * - U8
+     - No scan netlist exists at the floorplan, and the freeze text would let an ECO change the frozen RTL
+     - minor
+     - The plan names the netlist and the counting rule, and says that an ECO leaves RTL and scripts as they are
+     - none (text)
+   * - U9
+     - The reason given for the gap between the west-column macros does not hold at the pins' spacing
+     - minor
+     - The plan now gives the observed reason: two M4 spacing violations at the joins
+     - run 004 (2 violations), run 006 (none)

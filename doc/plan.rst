@@ -328,20 +328,23 @@ The tree is built in three parts:
 - A spine of two LVT ``BUFx16f`` buffers runs from the clock pin east along the south
   edge and north to the middle of the band, on M6 and M7 with double spacing. It has
   no other load.
-- From a root buffer in the middle, the tree builder grows binary levels of equal depth
-  down to about 50 taps, and under each tap the leaf buffers, each driving up to 64
-  clock pins. These cells are SLVT. In LVT the farthest macro pin was reached at
-  360 ps, and SLVT takes about a sixth off each stage.
+- From a root buffer in the middle, the tree builder grows levels of equal depth down to
+  the taps, seven cells from the clock pin, and under each tap the leaf buffers, each
+  driving up to 64 clock pins. These cells are SLVT. With LVT cells the farthest macro
+  pin was reached at 360 ps (run 004), and with SLVT at 310 ps (run 006).
 - The macro clock pins hang on leaf buffers of their own, one at the south mouth of
   each line-buffer channel and one beside each west-column macro, on double-spaced
   wires. The builder balances them against the flops. The BIST clock gate stands in
-  the middle of its registers with a buffer beside it and a leaf for each 40 um square.
+  the middle of its registers with a buffer beside it and a leaf for each 40 um square,
+  and the builder reaches the gate earlier by the delay of that branch.
 
 ASAP7's rules allow no double-width wires on M2 to M7, so the clock rule doubles the
 spacing only. The project's clock check reads the routed layout at SS and fails
 ``make signoff`` when one figure is over its limit: the latest arrival at any flop or
 macro clock pin (350 ps), the spread of those arrivals (80 ps), the spread of
-arrivals at the taps (15 ps) and the slew at any pin of the tree (60 ps).
+arrivals at the taps (15 ps) and the slew at any pin of the tree (60 ps). No SDC limits
+the slew on clock paths, so the 60 ps is the plan's own limit, read at SS, where the
+slews are largest.
 
 ``rst_n`` is registered once at the south edge and fanned out through registered
 copies (``ilf_reset``). Control registers take the synchronous reset and data
@@ -353,10 +356,11 @@ the copies settle.
 Floorplan
 ---------
 
-The RTL was frozen at commit e7de5c5, and the outline was computed from its scan
-netlist and is fixed since. The netlist has 15,353 um2 of cells, every flop counted at
-the size of its ``SDFHx1`` twin, and the macros take 26,705 um2. At 52% utilization in
-a 2:1 rectangle this gives:
+The RTL was frozen at commit e7de5c5, and the outline was computed from its
+synthesized netlist and is fixed since. The netlist has 15,353 um2 of cells, every
+flop counted at the size of the ``SDFHx1`` that replaces it after the floorplan, which
+is the scan netlist's cell area. The macros take 26,705 um2. At 52% utilization in a
+2:1 rectangle, rounded down to whole sites and rows, this gives:
 
 ============= ================= ===========
 Outline       Width x height    Area
@@ -365,15 +369,17 @@ core          402.192 x 200.880 80,792 um2
 die           406.512 x 205.200 83,416 um2
 ============= ================= ===========
 
-The core stands 2.16 um inside the die on every side. Later RTL changes need a reason
-from a report, a review or a failing test, and are placed in the same outline.
+The core stands 2.16 um inside the die on every side, and the start utilization is
+52.06%, which the floorplan check accepts within half a point. Later RTL changes need
+a reason from a report, a review or a failing test, and are placed in the same outline.
+A change asked for as an ECO leaves the frozen RTL and scripts as they are.
 
 - The eighteen line-buffer macros form one row along the north edge, 84 um tall, in
   face-to-face pairs (S on the left, FS on the right) around 4 um channels. Pairs meet
   back to back, luma takes the five middle pairs and chroma two pairs at each end.
 - The logic band below the row is about 115 um tall. The edge-parameter macro and the
   two column stores stand in a column 25 um inside its west edge, pins facing east, two
-  halos (4 um) apart, because abutting macros put their corner pins on M4 too close.
+  halos (4 um) apart. Abutting, they left two M4 spacing violations at the joins.
 - Every macro has a 2 um halo, which no row enters.
 - The sample and side-information pins are on the west edge of the band, the output
   pins on its east edge, and the register, reset and test pins on the south edge, with
@@ -412,6 +418,7 @@ on the macro Liberty are estimates.
   ``rd_out`` wire (up to 85 um), the bank mux and the skew between the macro and the
   capture register.
 - Ports: every input is registered at the boundary and every output leaves from a
-  register, so each budget covers one flop and a wire. ``fsw_ready`` alone feeds logic:
+  register, so each budget covers one flop and a wire. The budgets count from the mean
+  clock arrival at the block's registers, so the tree's insertion does not enter them. ``fsw_ready`` alone feeds logic:
   after the 550 ps budget and the uncertainty, 420 ps remain for the load enables of
   the 188 output registers.
