@@ -67,7 +67,15 @@ $(HANDOFF_DIR)/bigfork_ilf_ss.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl
 $(HANDOFF_DIR)/bigfork_ilf_ff.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	$(call HANDOFF_RUN,ff)
-handoff: $(HANDOFF_DIR)/bigfork_ilf.v $(HANDOFF_DIR)/bigfork_ilf_ss.lib $(HANDOFF_DIR)/bigfork_ilf_ff.lib
+# The GDS, and the scan chains in shift order from scan_in to scan_out, for the test team.
+$(HANDOFF_DIR)/bigfork_ilf.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+$(HANDOFF_DIR)/bigfork_ilf_scan_chains.txt: $(FLOW_DIR)/final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/scan_chains.txt $@
+handoff: $(HANDOFF_DIR)/bigfork_ilf.v $(HANDOFF_DIR)/bigfork_ilf_ss.lib $(HANDOFF_DIR)/bigfork_ilf_ff.lib \
+    $(HANDOFF_DIR)/bigfork_ilf.gds $(HANDOFF_DIR)/bigfork_ilf_scan_chains.txt
 	@ls -l $(HANDOFF_DIR)
 
 # CHECKS
