@@ -8,15 +8,15 @@ inside in the plan (Bigfork-ILF plan).
 Placement and clock
 -------------------
 
-- The block is a rectangle, about 2:1 east-west. The outline is fixed at RTL freeze;
-  until then the figures in the README are those of the latest run.
+- The block is a rectangle of 406.512 x 205.200 um (core 402.192 x 200.880 um), fixed
+  at RTL freeze.
 - The sample and side-information links enter on the west edge, next to the
   reconstruction engine, and the output link leaves on the east edge toward the
   frame-store writer. The register port, the reset and the test pins are on the south
   edge.
 - ``clk`` enters at the southwest corner, next to the SoC clock generator. The block
   is budgeted at 350 ps of insertion delay from its clock pin, which is its share of
-  the SoC's clock budget.
+  the SoC's clock budget. The routed tree reaches its latest sink at 310 ps at SS.
 - Signals use M1 to M7. M8 and M9 carry power, and the supply pins are on M9.
 
 Port budgets
@@ -60,9 +60,8 @@ Pin              Dir    Use
 ``scan_en``      in     1 shifts the twelve chains; also blocks every SRAM write
 ``test_mode``    in     1 through scan test: enables every clock gate
 ``scan_in[i]``   in     chain ``i`` input, i = 0 to 11
-``scan_out[i]``  out    chain ``i`` output; each chain has 1,799 or 1,800 flops at
-                        the latest run, and every stage inverts (``SDFHx1`` has
-                        only ``QN``)
+``scan_out[i]``  out    chain ``i`` output; each chain has 1,799 or 1,800 flops,
+                        and every stage inverts (``SDFHx1`` has only ``QN``)
 ================ ====== ========================================================
 
 ``scan_en`` and ``test_mode`` are 0 in functional use and during memory BIST.
@@ -76,6 +75,22 @@ refused and sets ``STATUS.BIST_REFUSED``.
 Hand-off views
 --------------
 
-The make flow is to build the GDS, a LEF abstract, Liberty for each corner, the netlist,
-SPEF and the SDC of each mode. None is built yet: the block has reached detailed
-placement.
+``make handoff`` writes these files to ``build/handoff`` from the final layout:
+
+=============================== ==========================================================
+File                            Contents
+=============================== ==========================================================
+``bigfork_ilf.gds``             the layout, cells and macro abstracts merged
+``bigfork_ilf.lef``             abstract with pins and blockages
+``bigfork_ilf.v``               netlist without tap and fill cells
+``bigfork_ilf_ss.lib``,         timing views at SS and FF, each written alone
+``bigfork_ilf_ff.lib``
+``bigfork_ilf_ss.spef``,        parasitics; ASAP7 has one set of extraction rules, so
+``bigfork_ilf_ff.spef``         the two are the same
+``bigfork_ilf_MODE.sdc``        constraints of ``func``, ``bist`` and ``shift``
+``bigfork_ilf_scan_chains.txt`` each chain's flops in shift order from ``scan_in[i]``
+=============================== ==========================================================
+
+The timing views and every figure that touches a macro rest on the macros' typical-only
+Liberty and are estimates. The views were timed without ``set_driving_cell``, so the
+clock port's driver does not enter their arcs.

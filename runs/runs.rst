@@ -12,12 +12,22 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 002  e0bb9a3 detailed placement    func/bist +39.1   0       -8.3     -        -     141,544       21,492
 003  6666b3a detailed placement    func/bist +43.4   0       -4.9     -        -     92,610        13,725
 004  bd2c828 ECO on routed design  func/bist +33.4   0       +13.9 FF 0 [#]_   2     114,637       -
+005  9883a14 ECO on routed design  func/bist +28.5   0       +9.2 FF  0 [#]_   0     -             -
+005b d1b0bb1 ECO on routed design  func/bist +49.1   0       +13.7 FF 0 [#]_   0     -             -
+006  5c2d7d1 ECO on routed design  func/bist +33.9   0       +9.8 FF  0 [#]_   0     114,720       17,327
 ==== ======= ===================== ========= ======= ======= ======== ======== ===== ============= ===========
 
 .. [#] 429 gcell edges over a 25% reserve, all with free tracks.
+.. [#] 300 gcell edges over the reserve after repair, all with free tracks.
+.. [#] 2,144 gcell edges over the reserve after repair, all with free tracks.
+.. [#] 2,307 gcell edges over the reserve after repair, all with free tracks; the cell
+   area counts taps, without fill.
 
 - 001_first_synthesis.rst: the first full synthesis and placement, and the synthesis
   settings that closed placed timing (runs 001 and 002).
 - 003_row_stores.rst: the row stores moved into spare memory words (run 003).
 - 004_first_route.rst: clock tree, routing and ECO, the clock figures (run 004).
 - signoff_001.rst: the first whole sign-off run on run 004's layout.
+- 005_clock_tree.rst: the tree's structure and Vt, the west-column gap and the outline's
+  rule (runs 005 and 005b, on the RTL of db8b004).
+- 006_freeze.rst: the frozen RTL in the fixed outline (run 006).
