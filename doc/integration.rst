@@ -83,14 +83,19 @@ File                            Contents
 ``bigfork_ilf.gds``             the layout, cells and macro abstracts merged
 ``bigfork_ilf.lef``             abstract with pins and blockages
 ``bigfork_ilf.v``               netlist without tap and fill cells
-``bigfork_ilf_ss.lib``,         timing views at SS and FF, each written alone
-``bigfork_ilf_ff.lib``
+``bigfork_ilf_ss.lib``,         timing views of ``func`` (which also serve ``bist``) at
+``bigfork_ilf_ff.lib``          SS and FF, each written alone
+``bigfork_ilf_shift_ss.lib``,   timing views of ``shift``, with the scan ports' arcs
+``bigfork_ilf_shift_ff.lib``
 ``bigfork_ilf_ss.spef``,        parasitics; ASAP7 has one set of extraction rules, so
 ``bigfork_ilf_ff.spef``         the two are the same
 ``bigfork_ilf_MODE.sdc``        constraints of ``func``, ``bist`` and ``shift``
 ``bigfork_ilf_scan_chains.txt`` each chain's flops in shift order from ``scan_in[i]``
 =============================== ==========================================================
 
-The timing views and every figure that touches a macro rest on the macros' typical-only
-Liberty and are estimates. The views were timed without ``set_driving_cell``, so the
+``make handoff`` ends with a check that the abstract and every timing view carry each
+port of the netlist with its direction and width, that each timed port bit has its
+arcs to ``clk`` (the eight inputs that no cell reads have none), and that the GDS and
+the twelve chains are there. The timing views and every figure that touches a macro
+rest on the macros' typical-only Liberty and are estimates. The views were timed without ``set_driving_cell``, so the
 clock port's driver does not enter their arcs.

@@ -29,15 +29,18 @@ if {$corner eq "views"} {
 }
 
 # TIMING VIEW
-# The view is timed from a copy of the functional constraints without set_driving_cell, which would
-# otherwise count the clock port's driver into every arc.
-set source [open constraints/func.sdc]
+# The view is timed from a copy of the mode's constraints without set_driving_cell, which would
+# otherwise count the clock port's driver into every arc. The functional view serves func and bist,
+# which time the same ports; the shift view gives the scan ports' arcs for test.
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+set view [expr {$mode eq "func" ? "bigfork_ilf_$corner" : "bigfork_ilf_${mode}_$corner"}]
+set source [open constraints/$mode.sdc]
 set text [read $source]
 close $source
-set copy [open $handoff/func_for_view_$corner.sdc w]
+set copy [open $handoff/${view}_for_view.sdc w]
 puts $copy [join [lsearch -all -inline -not [split $text \n] set_driving_cell*] \n]
 close $copy
-read_sdc $handoff/func_for_view_$corner.sdc
+read_sdc $handoff/${view}_for_view.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing
-write_timing_model -library_name bigfork_ilf_$corner -cell_name bigfork_ilf $handoff/bigfork_ilf_$corner.lib
+write_timing_model -library_name $view -cell_name bigfork_ilf $handoff/$view.lib
