@@ -8,9 +8,10 @@ HANDOFF_DIR := build/handoff
 KLAYOUT := klayout
 
 GDS_RUN = $(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(1) -rd gds=$(2)
-HANDOFF_RUN = env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) $(PNR_RUN) -log $(LOGS)/handoff_$(1).log flow/handoff.tcl > /dev/null
+HANDOFF_RUN = env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(if $(2),$(2),func) \
+    $(PNR_RUN) -log $(LOGS)/handoff_$(1)$(2).log flow/handoff.tcl > /dev/null
 
-.PHONY: cts global-route detail-route finish eco gds route handoff clock-check clock-check-refuses check-vt
+.PHONY: cts global-route detail-route finish eco gds route handoff handoff-refuses clock-check clock-check-refuses check-vt
 
 # CLOCK TREE
 $(eval $(call stamp,cts,flow/cts.tcl flow/corners.tcl flow/mode_timing.tcl tools/flow.mk constraints/flow.sdc $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/6_detail_place.odb,$(FLOW_FAST_LIBS)))
@@ -67,6 +68,13 @@ $(HANDOFF_DIR)/bigfork_ilf_ss.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl
 $(HANDOFF_DIR)/bigfork_ilf_ff.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	$(call HANDOFF_RUN,ff)
+$(HANDOFF_DIR)/bigfork_ilf_shift_ss.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(call HANDOFF_RUN,ss,shift)
+$(HANDOFF_DIR)/bigfork_ilf_shift_ff.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(call HANDOFF_RUN,ff,shift)
+
 # The GDS, and the scan chains in shift order from scan_in to scan_out, for the test team.
 $(HANDOFF_DIR)/bigfork_ilf.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
@@ -74,9 +82,17 @@ $(HANDOFF_DIR)/bigfork_ilf.gds: $(FLOW_DIR)/final.gds
 $(HANDOFF_DIR)/bigfork_ilf_scan_chains.txt: $(FLOW_DIR)/final.odb
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/scan_chains.txt $@
-handoff: $(HANDOFF_DIR)/bigfork_ilf.v $(HANDOFF_DIR)/bigfork_ilf_ss.lib $(HANDOFF_DIR)/bigfork_ilf_ff.lib \
-    $(HANDOFF_DIR)/bigfork_ilf.gds $(HANDOFF_DIR)/bigfork_ilf_scan_chains.txt
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/bigfork_ilf,.v _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .gds _scan_chains.txt)
+handoff: $(HANDOFF_FILES)
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)
 	@ls -l $(HANDOFF_DIR)
+
+# The check must refuse views that miss a port: one pin goes from a copy of the abstract.
+handoff-refuses: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF_DIR)_cut; cp -r $(HANDOFF_DIR) $(HANDOFF_DIR)_cut
+	$(PYTHON) -c "import re,sys; p=sys.argv[1]; t=open(p).read(); open(p,'w').write(re.sub(r'  PIN fsw_valid\n.*?  END fsw_valid\n', '', t, flags=re.S))" $(HANDOFF_DIR)_cut/bigfork_ilf.lef
+	! $(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)_cut > $(HANDOFF_DIR)_cut/check.txt
+	grep '^FAIL lef/ports .*fsw_valid' $(HANDOFF_DIR)_cut/check.txt
 
 # CHECKS
 # Insertion, skew and slew of the tree at SS. CLOCK_DB picks another database, and the limits may be
