@@ -28,7 +28,9 @@ proc net_pins {} {
 }
 
 # BEFORE
-extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing
+# The finished layout's parasitics are read, not extracted, since extraction drops the router's
+# patches from the wires and those would then be written out without them.
+read_spef $::env(FLOW_DIR)/10_finish.spef
 set before [open $reports/before.txt w]
 puts $before "setup [sta::time_sta_ui [sta::worst_slack_cmd max]] hold [sta::time_sta_ui [sta::worst_slack_cmd min]]"
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}

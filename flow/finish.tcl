@@ -20,3 +20,7 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER*} $::env(FLOW_DIR)/final
 set stage 10_finish
 set parasitics {extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing}
 source flow/mode_timing.tcl
+
+# The ECO reads these parasitics: extracting again in its session would drop the router's patches
+# from every wire that it leaves alone.
+write_spef $::env(FLOW_DIR)/10_finish.spef
