@@ -39,9 +39,10 @@ $(eval $(call stamp,finish,flow/finish.tcl flow/mode_timing.tcl tools/flow.mk co
 $(FLOW_DIR)/10_finish.odb: $(STAMPS)/finish.sha
 	$(call PNR_STAGE,finish)
 finish: $(FLOW_DIR)/10_finish.odb
+$(FLOW_DIR)/10_finish.spef: $(FLOW_DIR)/10_finish.odb ;
 
 # ECO ON THE ROUTED DATABASE
-$(eval $(call stamp,eco,flow/eco.tcl flow/corners.tcl flow/mode_timing.tcl tools/flow.mk constraints/flow.sdc $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/10_finish.odb,$(FLOW_FAST_LIBS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/corners.tcl flow/mode_timing.tcl tools/flow.mk constraints/flow.sdc $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/10_finish.odb $(FLOW_DIR)/10_finish.spef,$(FLOW_FAST_LIBS)))
 $(FLOW_DIR)/11_eco.odb: $(STAMPS)/eco.sha
 	$(call PNR_STAGE,eco)
 eco: $(FLOW_DIR)/11_eco.odb
