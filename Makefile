@@ -127,13 +127,14 @@ function:
 # Every check runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the
 # run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 6
 .PHONY: signoff
 signoff: route
 	@status=0; \
 	for check in clock-check check-vt check-layout scan-shift xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(SIGNOFF) run signoff/bigfork_ilf.toml -j 6 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/bigfork_ilf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # What CI runs on every landing.
