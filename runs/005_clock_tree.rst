@@ -1,5 +1,5 @@
 Run 005: clock tree, west-column gap and the outline's rule
-==========================================================
+===========================================================
 
 Run 004 left the clock insertion at 360.0 ps against the 350 ps budget and two router
 violations where the west-column macros abut. This record covers the trials at the
