@@ -32,3 +32,4 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
   rule (runs 005 and 005b, on the RTL of db8b004).
 - 006_freeze.rst: the frozen RTL in the fixed outline (run 006).
 - signoff_002.rst: the second whole sign-off run, on run 006's layout.
+- signoff_003.rst: the third whole run, with the pending list cleared: SIGNOFF PASS.

@@ -8,10 +8,10 @@ bigfork_ilf,cycles_per_unit,25.1622
 bigfork_ilf,die_area_um2,83416.3
 bigfork_ilf,excepted_endpoints,0
 bigfork_ilf,exceptions,7
-bigfork_ilf,hold_slack_ns,0.008834
+bigfork_ilf,hold_slack_ns,0.008684
 bigfork_ilf,period_ns,1
 bigfork_ilf,power_mw,138.366
-bigfork_ilf,setup_slack_ns,0.036601
+bigfork_ilf,setup_slack_ns,0.036476
 bigfork_ilf,synth_cells,94712
 bigfork_ilf,timed_endpoints,138289
 bigfork_ilf,wire_length_um,1.54752e+06
