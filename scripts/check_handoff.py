@@ -18,10 +18,8 @@ def check(name, ok, detail=""):
 
 
 # NETLIST PORTS
-def netlist_ports(path):
-    text = path.read_text()
-    header = text[: text.index(";", text.index(f"module {TOP}"))]
-    body = text[len(header):]
+def netlist_ports(text):
+    body = text[text.index(";", text.index(f"module {TOP}")):]
     ports = {}
     for direction, msb, lsb, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", body, re.M):
         width = int(msb) - int(lsb) + 1 if msb else 1
@@ -93,11 +91,11 @@ def main():
     check("netlist/file", netlist.is_file(), str(netlist))
     if not netlist.is_file():
         sys.exit(1)
-    ports = netlist_ports(netlist)
+    text = netlist.read_text()
+    ports = netlist_ports(text)
     check("netlist/ports", len(ports) > 10 and "clk" in ports, f"{len(ports)} ports, {sum(w for _, w in ports.values())} bits")
 
     # Inputs that no cell reads have no arcs.
-    text = netlist.read_text()
     unread = {name for name, direction in bits(ports) if direction == "input"
               and not re.search(r"\(\s*" + re.escape(name) + r"\s*\)", text)}
     print(f"note {'netlist/unread':<24} {len(unread)} inputs read by no cell: {sorted(unread)[:8]}")
