@@ -90,8 +90,10 @@ handoff: $(HANDOFF_FILES)
 
 # The check must refuse views that miss a port: one pin goes from a copy of the abstract.
 handoff-refuses: $(HANDOFF_FILES)
-	rm -rf $(HANDOFF_DIR)_cut; cp -r $(HANDOFF_DIR) $(HANDOFF_DIR)_cut
-	$(PYTHON) -c "import re,sys; p=sys.argv[1]; t=open(p).read(); open(p,'w').write(re.sub(r'  PIN fsw_valid\n.*?  END fsw_valid\n', '', t, flags=re.S))" $(HANDOFF_DIR)_cut/bigfork_ilf.lef
+	rm -rf $(HANDOFF_DIR)_cut; mkdir -p $(HANDOFF_DIR)_cut
+	ln -s $(abspath $(HANDOFF_FILES)) $(HANDOFF_DIR)_cut/
+	$(PYTHON) -c "import re,sys; t=open(sys.argv[1]).read(); open(sys.argv[2],'w').write(re.sub(r'  PIN fsw_valid\n.*?  END fsw_valid\n', '', t, flags=re.S))" \
+	    $(HANDOFF_DIR)/bigfork_ilf.lef $(HANDOFF_DIR)_cut/bigfork_ilf.lef
 	! $(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)_cut > $(HANDOFF_DIR)_cut/check.txt
 	grep '^FAIL lef/ports .*fsw_valid' $(HANDOFF_DIR)_cut/check.txt
 
