@@ -76,3 +76,8 @@ max = 32
 [[goal]]
 figure = "bench_bist_cycles"   # all 21 macros
 max = 29999
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"        # die 406.512 x 205.200 um: frozen netlist at 52%, 2:1, 2.16 um margin
+max = 83417
