@@ -4,7 +4,7 @@ EQUIV_TOP := bigfork_ilf
 EQUIV_BUDGET := 1800
 EQUIV_STAGES = $(FLOW_DIR)/synth_stages
 
-.PHONY: equiv-synth equiv-placed equiv-refuses
+.PHONY: equiv-synth equiv-placed equiv-refuses equiv-final equiv-final-refuses
 
 # NETLISTS FROM THE ROUTER
 # They lie beside their databases, where make clean finds them. The scan shift bench reads one too.
@@ -45,3 +45,14 @@ equiv-refuses: $(FLOW_DIR)/5_scan_stitch.v
 	@$(PYTHON) tools/equiv.py run $(EQUIV_DIR)/refuses --name $@ --eqcheck $(EQCHECK) --expect-difference
 
 ALL_TARGETS += equiv-synth equiv-placed
+
+# THE FINAL NETLIST
+# The routed netlist after the ECO, as it is handed off: clock tree, port buffers, repair and hold
+# buffers included. The refusal changes the gate that drives reg_ack in a copy, as for the placed one.
+equiv-final: $(FLOW_DIR)/final.v
+	$(call equiv_prepare,final,$@,$<)
+	@$(PYTHON) tools/equiv.py run $(EQUIV_DIR)/final --name $@ --eqcheck $(EQCHECK)
+
+equiv-final-refuses: $(FLOW_DIR)/final.v
+	$(call equiv_prepare,final_refuses,$@,$<,--change-driver reg_ack)
+	@$(PYTHON) tools/equiv.py run $(EQUIV_DIR)/final_refuses --name $@ --eqcheck $(EQCHECK) --expect-difference
