@@ -83,9 +83,17 @@ $(HANDOFF_DIR)/bigfork_ilf.gds: $(FLOW_DIR)/final.gds
 $(HANDOFF_DIR)/bigfork_ilf_scan_chains.txt: $(FLOW_DIR)/final.odb
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/scan_chains.txt $@
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/bigfork_ilf,.v _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .gds _scan_chains.txt)
+
+# The test pin list, from the RTL, the constraints of each mode and the interface document.
+$(HANDOFF_DIR)/bigfork_ilf_test_pins.txt: scripts/test_pins.py rtl/bigfork_ilf.sv rtl/ilf_regs.sv doc/interface.rst \
+    $(MODES:%=constraints/%.sdc)
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) scripts/test_pins.py . $@
+
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/bigfork_ilf,.v _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .gds _scan_chains.txt \
+    _test_pins.txt)
 handoff: $(HANDOFF_FILES)
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --proven $(FLOW_DIR)/final.v
 	@ls -l $(HANDOFF_DIR)
 
 # The check must refuse views that miss a port: one pin goes from a copy of the abstract.
@@ -94,7 +102,7 @@ handoff-refuses: $(HANDOFF_FILES)
 	ln -s $(abspath $(HANDOFF_FILES)) $(HANDOFF_DIR)_cut/
 	$(PYTHON) -c "import re,sys; t=open(sys.argv[1]).read(); open(sys.argv[2],'w').write(re.sub(r'  PIN fsw_valid\n.*?  END fsw_valid\n', '', t, flags=re.S))" \
 	    $(HANDOFF_DIR)/bigfork_ilf.lef $(HANDOFF_DIR)_cut/bigfork_ilf.lef
-	! $(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)_cut > $(HANDOFF_DIR)_cut/check.txt
+	! $(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)_cut --proven $(FLOW_DIR)/final.v > $(HANDOFF_DIR)_cut/check.txt
 	grep '^FAIL lef/ports .*fsw_valid' $(HANDOFF_DIR)_cut/check.txt
 
 # CHECKS
