@@ -123,7 +123,8 @@ bist-fault:
 function:
 	$(SIGNOFF) run signoff/bigfork_ilf.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
-# The whole sign-off: the layout to GDS, the project's own checks, then the sign-off command.
+# The whole sign-off: the layout to GDS, the project's own checks (the final netlist's equivalence
+# with the RTL among them), then the sign-off command.
 # Every check runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the
 # run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -131,7 +132,7 @@ SIGNOFF_CORES ?= 6
 .PHONY: signoff
 signoff: route
 	@status=0; \
-	for check in clock-check check-vt check-layout scan-shift xcheck; do \
+	for check in equiv-final equiv-final-refuses clock-check check-vt check-layout scan-shift xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(SIGNOFF) run signoff/bigfork_ilf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \

@@ -255,6 +255,20 @@ all 21 macros at once, with a solid and then a checkerboard background, and take
 result only while ``BIST_DONE`` is 1; read during the test, it shows the failures
 found so far. A later start while ``BIST_BUSY`` is 1 is refused.
 
+Each bit of ``BIST_FAIL`` belongs to one macro:
+
+=========== ===================== ================= ===============================
+Bits        Instances             Macro             Memory
+=========== ===================== ================= ===============================
+0 to 9      ``u_lbuf_luma_0`` to  fakeram_256x128   luma line buffer, bit n for
+            ``u_lbuf_luma_9``                       ``u_lbuf_luma_n``
+10 to 17    ``u_lbuf_chroma_0``   fakeram_256x128   chroma line buffer, bit 10 + n
+            to ``u_lbuf_chroma_7``                  for ``u_lbuf_chroma_n``
+18          ``u_edge_params``     fakeram_256x64    above-row edge parameters
+19          ``u_colstore_luma``   fakeram7_128x64   luma column store
+20          ``u_colstore_chroma`` fakeram7_128x64   chroma column store
+=========== ===================== ================= ===============================
+
 The test leaves the line buffers and the column stores with test patterns. A picture
 needs none of their earlier contents, so the next picture is filtered correctly.
 

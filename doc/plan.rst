@@ -314,6 +314,53 @@ cycles without any stall, so ``LANES`` is 4. The core's schedule is written for 
 lanes: its step takes 24 cycles and the memory operations fall in fixed cycles of it,
 so other values stop elaboration with an error.
 
+Size
+----
+
+The first estimate of the block was about 50,000 standard cells, made before the RTL.
+The frozen RTL at ``LANES`` = 4, the smallest lane count that meets 32 cycles per unit,
+synthesizes to 94,712 cells, 21,598 of them flops, and 21 macros. This is the planned
+size from the freeze on. The limit of 100,000 cells stays.
+
+We count the units with ``make unit-counts``. It repeats the synthesis with every module
+kept and optimised across the module borders, which gives the flat netlist cell for cell,
+grouped by module:
+
+============================ ======== ======= =======
+Unit                         Cells    Flops   Share
+============================ ======== ======= =======
+sample link input            8,108    2,737   8.6%
+side-information input       3,549    1,199   3.7%
+CTU sequencer                5,504    1,332   5.8%
+boundary strength            1,664    239     1.8%
+line-buffer ports            8,965    1,454   9.5%
+edge-filter lanes (4 + 4)    11,590   1,592   12.2%
+working window               28,918   7,159   30.5%
+SAO lanes and delay line     11,958   3,694   12.6%
+window control               1,554    1       1.6%
+output link                  6,315    1,720   6.7%
+register port                1,177    315     1.2%
+BIST controller              203      46      0.2%
+reset copies                 11       5       0.0%
+BIST collars (21)            4,031    105     4.3%
+top-level glue               1,165    0       1.2%
+total                        94,712   21,598
+============================ ======== ======= =======
+
+The count departs from the estimate in the registers. 17,742 of the flops have a load
+enable, and ``DFFHQNx1``, the one flop with a scan twin of its footprint, has no enable
+pin, so each of them takes a hold mux (18,980 ``AO32x1`` cells). Flops and their muxes
+are 42% of the cells. The working window keeps the unit under filtering, its neighbour
+samples and the last segment's grades and records for the next CTU in flops (7,159),
+because each pass reads and writes ``LANES`` samples a cycle on each side of an edge,
+which no single-port macro gives. The link buffers hold the run-ahead that the
+interface allows between the two input links (2,737 and 1,199 flops), and the SAO
+delay line holds three rows of row segments. None of these moves with the cell
+library's choice, and none is optional for the function or the throughput.
+
+The routed netlist adds taps, the clock tree, port, repair and hold buffers. Run 007
+accounts for each class from the final database.
+
 Clocking and reset
 ------------------
 

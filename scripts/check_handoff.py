@@ -87,11 +87,17 @@ def liberty_ports(path):
 
 def main():
     folder = Path(sys.argv[1])
+    proven = Path(sys.argv[sys.argv.index("--proven") + 1]) if "--proven" in sys.argv else None
     netlist = folder / f"{TOP}.v"
     check("netlist/file", netlist.is_file(), str(netlist))
     if not netlist.is_file():
         sys.exit(1)
     text = netlist.read_text()
+
+    # The handed-off netlist is the one that the final equivalence check proved.
+    if proven:
+        same = proven.is_file() and proven.read_text() == text
+        check("netlist/proven", same, f"identical to {proven}" if same else f"differs from {proven}")
     ports = netlist_ports(text)
     check("netlist/ports", len(ports) > 10 and "clk" in ports, f"{len(ports)} ports, {sum(w for _, w in ports.values())} bits")
 
@@ -142,6 +148,27 @@ def main():
     counted = all(count == listed for _, count, listed in chains)
     check("chains/file", len(chains) == 12 and counted and sorted(c[0] for c in chains) == list(range(12)),
           f"{len(chains)} chains, {sum(c[1] for c in chains)} flops")
+
+    # TEST PINS
+    # Every listed pin is a port of the netlist with its direction and width, every test port is listed,
+    # and each BIST_FAIL bit names a macro instance of the netlist.
+    pins_path = folder / f"{TOP}_test_pins.txt"
+    listed = {}
+    fail_bits = {}
+    if pins_path.is_file():
+        for line in pins_path.read_text().splitlines():
+            fields = line.split()
+            if len(fields) > 3 and fields[1] in ("input", "output") and fields[2].isdigit():
+                listed[fields[0]] = (fields[1], int(fields[2]))
+            elif len(fields) == 4 and fields[0] == "bit" and fields[1].isdigit():
+                fail_bits[int(fields[1])] = fields[2]
+    unlike = [name for name, shape in listed.items() if ports.get(name) != shape]
+    unlisted = [name for name in ("clk", "rst_n", *TEST_INPUTS, *TEST_OUTPUTS) if name not in listed]
+    check("pins/ports", pins_path.is_file() and listed and not unlike and not unlisted,
+          f"{len(listed)} pins; unlike the netlist {unlike[:4]}; test ports not listed {unlisted[:4]}")
+    absent = [name for name in fail_bits.values() if not re.search(r"^\s*fakeram\w*\s+\\?" + re.escape(name) + r"\.u_macro\b", text, re.M)]
+    check("pins/bist_fail", sorted(fail_bits) == list(range(21)) and not absent,
+          f"{len(fail_bits)} BIST_FAIL bits; instances without a macro in the netlist {absent[:4]}")
 
     print(f"check_handoff: {len(failures)} failed" if failures else "check_handoff: all passed")
     sys.exit(1 if failures else 0)
