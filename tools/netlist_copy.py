@@ -71,6 +71,70 @@ def swap_scan_inputs(text, report, chain, first, second):
     return text[:a_start] + b_net + text[a_end:b_start] + a_net + text[b_end:]
 
 
+def tie_output(text, flop, value):
+    instance = None
+    for match in INSTANCE.finditer(text):
+        name = match.group(4).strip().lstrip("\\")
+        if match.group(2) == SCAN_FLOP and flop in (name, name.split("$")[0]):
+            instance = match
+    if not instance:
+        sys.exit(f"netlist_copy: no scan flop {flop}")
+    output = re.search(r"\.QN\(\s*([A-Za-z_]\w*)\s*\)", instance.group(6))
+    if not output:
+        sys.exit(f"netlist_copy: {flop} has no plain QN net")
+    net = output.group(1)
+
+    # The scan path keeps the net, so the chain still shifts through the flop.
+    pin = re.compile(r"\.(\w+)\(\s*" + re.escape(net) + r"\s*\)")
+    pieces = []
+    last = 0
+    tied = 0
+    for match in INSTANCE.finditer(text):
+        if match.start() == instance.start():
+            continue
+        for connection in pin.finditer(match.group(6)):
+            if match.group(2) == SCAN_FLOP and connection.group(1) == "SI":
+                continue
+            start = match.start(6) + connection.start()
+            pieces += [text[last:start], f".{connection.group(1)}(1'b{value})"]
+            last = match.start(6) + connection.end()
+            tied += 1
+    if not tied:
+        sys.exit(f"netlist_copy: {net} of {flop} has no load outside the scan path")
+    print(f"netlist_copy: {tied} loads of {net} ({flop} QN) tied to {value}")
+    return "".join(pieces) + text[last:]
+
+
+def ideal_clock(text, port):
+    buffers = {}
+    roots = [port]
+    for match in INSTANCE.finditer(text):
+        pins = dict(re.findall(r"\.(\w+)\(\s*([A-Za-z_][\w\[\]]*)\s*\)", match.group(6)))
+        if match.group(2).startswith(("BUF", "CKBUF", "INV", "CKINV")) and "A" in pins and "Y" in pins:
+            buffers.setdefault(pins["A"], []).append((match.group(2), pins["Y"]))
+        if match.group(2).startswith("ICG") and "GCLK" in pins:
+            roots.append(pins["GCLK"])
+
+    # A clock gate's output is a root of its own, so the gate stays in the path.
+    root_of = {}
+    for root in roots:
+        stack = [root]
+        while stack:
+            for cell, net in buffers.get(stack.pop(), []):
+                if "INV" in cell:
+                    sys.exit(f"netlist_copy: the tree of {root} has an inverter, {cell}")
+                if net not in root_of:
+                    root_of[net] = root
+                    stack.append(net)
+    if port not in root_of.values():
+        sys.exit(f"netlist_copy: no buffer is driven from {port}")
+    # The tree buffers keep their outputs and are left without loads.
+    pin = re.compile(r"(\.(?!Y\()\w+\(\s*)([A-Za-z_][\w\[\]]*)(\s*\))")
+    text = pin.sub(lambda m: m.group(1) + root_of.get(m.group(2), m.group(2)) + m.group(3), text)
+    print(f"netlist_copy: {len(root_of)} buffered clock nets under {len(roots)} roots taken out")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -80,6 +144,9 @@ def main():
     parser.add_argument("--change-gate", action="store_true", help="give one gate another function")
     parser.add_argument("--change-driver", metavar="NET", help="give the gate that drives NET another function")
     parser.add_argument("--swap-scan-inputs", nargs=4, metavar=("REPORT", "CHAIN", "FIRST", "SECOND"))
+    parser.add_argument("--tie-output", nargs=2, metavar=("FLOP", "VALUE"),
+                        help="tie the loads of a scan flop's QN, apart from the next SI, to 0 or 1")
+    parser.add_argument("--ideal-clock", metavar="PORT", help="connect the clock tree's loads straight to PORT")
     parser.add_argument("--rvt-models", action="store_true", help="name LVT and SLVT cells by their RVT twins")
     args = parser.parse_args()
 
@@ -91,6 +158,13 @@ def main():
     if args.swap_scan_inputs:
         report, chain, first, second = args.swap_scan_inputs
         text = swap_scan_inputs(text, report, int(chain), int(first), int(second))
+    if args.tie_output:
+        flop, value = args.tie_output
+        if value not in ("0", "1"):
+            sys.exit("netlist_copy: --tie-output takes 0 or 1")
+        text = tie_output(text, flop, value)
+    if args.ideal_clock:
+        text = ideal_clock(text, args.ideal_clock)
     # The kit ships behavioural models for the RVT cells only. LVT and SLVT cells have the same function.
     if args.rvt_models:
         text = re.sub(r"^([ \t]*\w+)_ASAP7_75t_S?L(?=[ \t])", r"\1_ASAP7_75t_R", text, flags=re.M)

@@ -1,0 +1,57 @@
+# LAYOUT REPORTS
+# These read the signed-off databases as they stand. No target here depends on a file under build/flow,
+# so that a report can never start a stage of the flow again.
+REPORTS_DIR := build/reports
+CELL_STAGES := 1_floorplan 4_place 5_scan_stitch 6_detail_place 7_cts 8_global_route 10_finish final
+# The router's check of run 006 named this box as the tightest area after global routing.
+CONGESTION_BOX ?= 193.8 115.1 196.1 117.4
+
+.PHONY: memory-paths memory-paths-refuses cell-count cell-count-refuses congestion-picture
+
+# MEMORY PATHS
+memory-paths:
+	@mkdir -p $(REPORTS_DIR)/logs
+	@rm -f $(REPORTS_DIR)/memory_paths.txt $(REPORTS_DIR)/memory_paths_summary.txt
+	$(PNR_RUN) -log $(REPORTS_DIR)/logs/memory_paths.log flow/report_memory_paths.tcl > /dev/null; \
+	    status=$$?; cat $(REPORTS_DIR)/memory_paths_summary.txt; exit $$status
+
+# The report must fail when a group of registers is missing: the luma read's capture registers are
+# renamed in a copy of the final database.
+memory-paths-refuses:
+	rm -rf $(REPORTS_DIR)/refuses/memory; mkdir -p $(REPORTS_DIR)/refuses/memory
+	echo 'read_db $(FLOW_DIR)/final.odb; foreach inst [[ord::get_db_block] getInsts] { set name [$$inst getName]; if {[string match *luma_slot* $$name]} { $$inst rename [string map {luma_slot luma_slab} $$name] } }; write_db $(REPORTS_DIR)/refuses/memory/renamed.odb' \
+	    > $(REPORTS_DIR)/refuses/memory/rename.tcl
+	$(PNR_RUN) -log $(REPORTS_DIR)/refuses/memory/rename.log $(REPORTS_DIR)/refuses/memory/rename.tcl > /dev/null
+	! env MEMORY_DB=$(REPORTS_DIR)/refuses/memory/renamed.odb MEMORY_REPORTS=$(REPORTS_DIR)/refuses/memory \
+	    $(PNR_RUN) -log $(REPORTS_DIR)/refuses/memory/memory_paths.log flow/report_memory_paths.tcl > /dev/null
+	grep '^FAIL no cells match .*luma_slot' $(REPORTS_DIR)/refuses/memory/memory_paths.txt
+	rm -f $(REPORTS_DIR)/refuses/memory/renamed.odb
+
+# CELL ACCOUNTING
+# Each stage's database is listed in a session of its own, since a session holds one design.
+cell-count:
+	@mkdir -p $(REPORTS_DIR)/cells $(REPORTS_DIR)/logs
+	@for stage in $(CELL_STAGES); do \
+	    CELLS_DB=$(FLOW_DIR)/$$stage.odb CELLS_LIST=$(REPORTS_DIR)/cells/$$stage.txt \
+	        $(PNR_RUN) -log $(REPORTS_DIR)/logs/cells_$$stage.log flow/list_cells.tcl > /dev/null || exit 1; \
+	done
+	$(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/final.v \
+	    --out $(REPORTS_DIR)/cell_count.txt $(foreach stage,$(CELL_STAGES),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt)
+
+# The accounting must fail on a netlist that is not the final database's.
+cell-count-refuses:
+	@mkdir -p $(REPORTS_DIR)/refuses/cells
+	! $(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/6_detail_place.v \
+	    --out $(REPORTS_DIR)/refuses/cells/cell_count.txt \
+	    $(foreach stage,$(CELL_STAGES),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt) > /dev/null
+	grep '^FAIL database and netlist differ' $(REPORTS_DIR)/refuses/cells/cell_count.txt
+
+# CONGESTION PICTURE
+# The picture is committed as doc/congestion.png. The figures beside it count the final wires in the box.
+congestion-picture:
+	@mkdir -p $(REPORTS_DIR)/congestion $(REPORTS_DIR)/logs
+	CONGESTION_DB=$(FLOW_DIR)/8_global_route.odb CONGESTION_OUT=$(REPORTS_DIR)/congestion CONGESTION_BOX="$(CONGESTION_BOX)" \
+	    $(PNR_RUN) -log $(REPORTS_DIR)/logs/congestion_map.log flow/congestion_map.tcl > /dev/null
+	$(PYTHON) flow/congestion_picture.py $(REPORTS_DIR)/congestion/gcells.txt doc/congestion.png --box $(CONGESTION_BOX) \
+	    --def $(FLOW_DIR)/final.def --report $(REPORTS_DIR)/congestion/figures.txt
+	@cat $(REPORTS_DIR)/congestion/hotspot.txt
