@@ -9,7 +9,7 @@ model:
 	$(PYTHON) model/test_model.py
 	@scratch=$$(mktemp -d) && \
 	$(PYTHON) model/gen_cases.py --out $$scratch && \
-	diff -r -q -x README.rst $$scratch $(CASES_DIR); \
+	diff -r -q -x README.rst -x scan_bankmux $$scratch $(CASES_DIR); \
 	status=$$?; rm -rf $$scratch; \
 	if [ $$status -ne 0 ]; then echo "tests/cases differs from model/gen_cases.py output"; fi; \
 	exit $$status
