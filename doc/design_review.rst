@@ -146,7 +146,7 @@ Second review
      - Neither scan nor BIST tests the line-buffer bank muxes
      - moderate
      - Writes blocked by ``scan_en`` instead of ``test_mode``, so capture cycles can write and read the macros through the bank muxes
-     - not covered: no test patterns exist yet
+     - ``make scan-bankmux``: 40 patterns through every select value of both bank muxes on the final netlist; fails with one select bit forced
 
 Review of the changed plan
 --------------------------
@@ -203,7 +203,7 @@ stood, the plan's text was corrected and the design left alone.
      - The second header beat needs the engine to parse one CTU row ahead
      - moderate
      - Open with the SoC: stated as an obligation in the integration notes; no fix fits the listed macros
-     - none (integration)
+     - open: no test in the block; the SoC's engine must meet it
    * - T9
      - Beats of used kinds out of place, and the withdrawal of ``fsw_valid`` at reset, have no stated outcome
      - moderate
@@ -255,7 +255,7 @@ the runs named below measure the built layout.
      - The clock check reads the slew at SS only, in one mode
      - moderate
      - No SDC limits clock-path slew, so the 60 ps limit is the plan's own and is read at SS, where slews are largest; FF and the other modes are not read
-     - none
+     - open: FF and the other modes are not read
    * - U6
      - A binary tree of equal depth cannot have about 50 taps
      - minor
@@ -270,7 +270,7 @@ the runs named below measure the built layout.
      - No scan netlist exists at the floorplan, and the freeze text would let an ECO change the frozen RTL
      - minor
      - The plan names the netlist and the counting rule, and says that an ECO leaves RTL and scripts as they are
-     - none (text)
+     - open: a text fix with no test; no ECO has been made
    * - U9
      - The reason given for the gap between the west-column macros does not hold at the pins' spacing
      - minor

@@ -54,48 +54,131 @@ What the reconstruction engine must do
 Test
 ----
 
+The block has full scan of its logic and an at-speed memory BIST on every macro. Scan
+covers the logic between the flops, the collars' muxes and the bank muxes. BIST covers
+the macros, which scan sees only at their pins.
+
 ================ ====== ========================================================
 Pin              Dir    Use
 ================ ====== ========================================================
 ``scan_en``      in     1 shifts the twelve chains; also blocks every SRAM write
 ``test_mode``    in     1 through scan test: enables every clock gate
 ``scan_in[i]``   in     chain ``i`` input, i = 0 to 11
-``scan_out[i]``  out    chain ``i`` output; each chain has 1,799 or 1,800 flops,
-                        and every stage inverts (``SDFHx1`` has only ``QN``)
+``scan_out[i]``  out    chain ``i`` output
 ================ ====== ========================================================
 
-``scan_en`` and ``test_mode`` are 0 in functional use and during memory BIST.
+``make handoff`` writes the same pins with their values in each mode, the BIST
+registers and the ``BIST_FAIL`` bit of every macro instance as
+``bigfork_ilf_test_pins.txt``.
 
-Memory BIST runs from the register port: write 1 to ``BIST_CTRL.START`` with no picture
-in flight, poll ``STATUS`` until ``BIST_DONE`` is 1 (5,138 cycles), then read
-``BIST_FAIL``, one bit per macro (bits 0 to 9 luma line buffer, 10 to 17 chroma line
-buffer, 18 edge parameters, 19 and 20 column stores). A start during a picture is
-refused and sets ``STATUS.BIST_REFUSED``.
+Scan test protocol
+~~~~~~~~~~~~~~~~~~
+
+============== ========== ========== =============================================
+Pin            Shift      Capture    Note
+============== ========== ========== =============================================
+``clk``        100 MHz    100 MHz    capture at speed is not signed off
+``test_mode``  1          1          held through the whole test
+``scan_en``    1          0          changed on the falling edge before a capture
+``rst_n``      1          1          the reset copies are loaded from the chains
+``reg_*``      0          0          register port inputs quiet
+``rec_valid``, 0          0          link inputs quiet, ``fsw_ready`` 0
+``side_valid``
+============== ========== ========== =============================================
+
+- Twelve chains, ten of 1,800 flops and chains 0 and 4 of 1,799. The chain file of the
+  hand-off lists each chain's flops in shift order from ``scan_in[i]``.
+- Every flop is an ``SDFHx1`` and passes ``QN`` to the next flop's ``SI``, so every
+  stage inverts. The router's buffers on the scan path come in inverter pairs. To load
+  the register value v into flop k of a chain (k = 0 next to ``scan_in``), shift in
+  v xor (k mod 2). In unload cycle i, ``scan_out`` is the complement of v xor (i mod 2),
+  where v is the register value of flop L - 1 - i of a chain of L flops.
+- There is one clock gate, in the BIST controller. Its test pin takes ``test_mode``, so
+  in scan test it passes every clock to its 46 flops.
+- In shift, ``scan_en`` blocks every macro write. The macros still read at whatever
+  chip enable and address are passing through the chains, so their outputs are
+  unknown after a load.
+- In capture the macros read and write with the chip enables, write enables,
+  addresses and data loaded into their registers. The BIST select flop (``u_bist.sel``)
+  must be loaded with 0, so that the collars pass the functional ports, and the reset
+  copies (``u_reset.rst_n_port`` 1, ``u_reset.rst`` 0) so that no capture resets.
+- Unload bits that a macro output reaches must be masked unless the pattern wrote the
+  word that the macro returns: the 21 collar ``bist_fail`` flops, the line-buffer
+  captures (``luma_slot``, ``chroma_column``), the row-store words taken from the chroma
+  line buffer (``above_rows``, ``above_rows_chroma``, ``top_row``, ``top_rows_chroma``),
+  the edge parameters (``bs_p``, ``left_grade``) and the column-store captures
+  (``column_top``, ``left_*`` and their chroma twins). The pattern README in the hand-off
+  gives the counts.
+
+The hand-off carries 40 directed patterns for the line-buffer bank muxes
+(``bigfork_ilf_scan_patterns``). They write a different word into every luma and
+chroma line-buffer macro in capture, read them back through every select value of both
+bank muxes into ``luma_slot`` and ``chroma_column`` in a second capture clock, and
+compare the unload. They pass on the final netlist in zero-delay simulation and fail
+with one select bit forced wrong (``make scan-bankmux``, ``make scan-bankmux-refuses``).
+They are not a stuck-at pattern set. ATPG for the rest of the logic, with the masks
+above, is the SoC test team's.
+
+What scan does not cover:
+
+- The macros' arrays and their read and write circuits: memory BIST covers them at
+  speed, 5,138 cycles from the start, with one ``BIST_FAIL`` bit per macro.
+- The enable of the BIST clock gate, which ``test_mode`` overrides in scan test. The
+  functional bench and the BIST runs exercise it in simulation only.
+- Timing of capture at 1.0 GHz with ``test_mode`` at 1: no sign-off mode has it. The
+  functional paths are timed at speed in ``func`` and ``bist``.
+- 240 bank-mux capture bits that synthesis removed because nothing reads them (40 low
+  ``luma_slot`` bits, two high ones, 196 of ``chroma_column``): their mux paths are gone
+  too.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs from the register port, with ``scan_en`` and ``test_mode`` at 0: write
+1 to ``BIST_CTRL.START`` with no picture in flight, poll ``STATUS`` until ``BIST_DONE``
+is 1 (5,138 cycles), then read ``BIST_FAIL``, one bit per macro (bits 0 to 9 luma line
+buffer, 10 to 17 chroma line buffer, 18 edge parameters, 19 and 20 column stores; the
+interface document names each instance). A start during a picture is refused and sets
+``STATUS.BIST_REFUSED``.
 
 Hand-off views
 --------------
 
-``make handoff`` writes these files to ``build/handoff`` from the final layout:
+``make handoff`` writes these files to ``build/handoff`` from the final layout of the
+signed-off commit:
 
-=============================== ==========================================================
-File                            Contents
-=============================== ==========================================================
-``bigfork_ilf.gds``             the layout, cells and macro abstracts merged
-``bigfork_ilf.lef``             abstract with pins and blockages
-``bigfork_ilf.v``               netlist without tap and fill cells
-``bigfork_ilf_ss.lib``,         timing views of ``func`` (which also serve ``bist``) at
-``bigfork_ilf_ff.lib``          SS and FF, each written alone
-``bigfork_ilf_shift_ss.lib``,   timing views of ``shift``, with the scan ports' arcs
+================================= ==========================================================
+File                              Contents and use
+================================= ==========================================================
+``bigfork_ilf.gds``               the layout, cells and macro abstracts merged, for the
+                                  SoC's GDS merge and checks
+``bigfork_ilf.lef``               abstract with pins and blockages, for SoC placement and
+                                  routing
+``bigfork_ilf.v``                 netlist without tap and fill cells, the same file that
+                                  ``make equiv-final`` proves equal to the RTL with
+                                  ``scan_en`` at 0
+``bigfork_ilf_ss.lib``,           timing views of ``func`` (which also serve ``bist``) at
+``bigfork_ilf_ff.lib``            SS and FF, each written alone, for SoC timing
+``bigfork_ilf_shift_ss.lib``,     timing views of ``shift``, with the scan ports' arcs
 ``bigfork_ilf_shift_ff.lib``
-``bigfork_ilf_ss.spef``,        parasitics; ASAP7 has one set of extraction rules, so
-``bigfork_ilf_ff.spef``         the two are the same
-``bigfork_ilf_MODE.sdc``        constraints of ``func``, ``bist`` and ``shift``
-``bigfork_ilf_scan_chains.txt`` each chain's flops in shift order from ``scan_in[i]``
-=============================== ==========================================================
+``bigfork_ilf_ss.spef``,          parasitics, for flat SoC timing; ASAP7 has one set of
+``bigfork_ilf_ff.spef``           extraction rules, so the two are the same
+``bigfork_ilf_MODE.sdc``          constraints of ``func``, ``bist`` and ``shift``
+``bigfork_ilf_scan_chains.txt``   each chain's flops in shift order from ``scan_in[i]``,
+                                  for ATPG
+``bigfork_ilf_scan_patterns/``    the 40 bank-mux patterns with their README (format, loads,
+                                  masks), generated by ``scripts/scan_patterns.py``
+``bigfork_ilf_test_pins.txt``     test pins with their value in each mode, the BIST
+                                  registers and the ``BIST_FAIL`` bit of each macro
+================================= ==========================================================
 
-``make handoff`` ends with a check that the abstract and every timing view carry each
-port of the netlist with its direction and width, that each timed port bit has its
-arcs to ``clk`` (the eight inputs that no cell reads have none), and that the GDS and
-the twelve chains are there. The timing views and every figure that touches a macro
-rest on the macros' typical-only Liberty and are estimates. The views were timed without ``set_driving_cell``, so the
-clock port's driver does not enter their arcs.
+``make handoff`` ends with a check that the netlist is the proven one, that the
+abstract and every timing view carry each port of the netlist with its direction and
+width, that each timed port bit has its arcs to ``clk`` (the eight inputs that no cell
+reads have none), that the test pin list matches the netlist's ports and names a macro
+of the netlist for each ``BIST_FAIL`` bit, and that the GDS, the twelve chains and the
+patterns are there. The Liberty views, the SPEF-based timing and every figure that
+touches a macro (macro read and write paths, power, IR drop) rest on the macros'
+typical-only Liberty and are estimates. The GDS, LEF, netlist, chains, patterns and
+test pins do not. The views were timed without ``set_driving_cell``, so the clock
+port's driver does not enter their arcs.

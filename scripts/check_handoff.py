@@ -149,6 +149,15 @@ def main():
     check("chains/file", len(chains) == 12 and counted and sorted(c[0] for c in chains) == list(range(12)),
           f"{len(chains)} chains, {sum(c[1] for c in chains)} flops")
 
+    # SCAN PATTERNS
+    patterns = folder / f"{TOP}_scan_patterns"
+    listed_patterns = []
+    if (patterns / "patterns.txt").is_file():
+        listed_patterns = [line.split()[0] for line in (patterns / "patterns.txt").read_text().splitlines() if line.strip()]
+    absent_patterns = [name for name in listed_patterns if not (patterns / name).is_file()]
+    check("patterns/files", listed_patterns and not absent_patterns and (patterns / "README.rst").is_file(),
+          f"{len(listed_patterns)} patterns; missing {absent_patterns[:4]}")
+
     # TEST PINS
     # Every listed pin is a port of the netlist with its direction and width, every test port is listed,
     # and each BIST_FAIL bit names a macro instance of the netlist.
