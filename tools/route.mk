@@ -90,8 +90,14 @@ $(HANDOFF_DIR)/bigfork_ilf_test_pins.txt: scripts/test_pins.py rtl/bigfork_ilf.s
 	@mkdir -p $(HANDOFF_DIR)
 	$(PYTHON) scripts/test_pins.py . $@
 
+# The bank-mux scan patterns, as committed.
+$(HANDOFF_DIR)/bigfork_ilf_scan_patterns/patterns.txt: $(wildcard tests/cases/scan_bankmux/*)
+	@rm -rf $(HANDOFF_DIR)/bigfork_ilf_scan_patterns
+	@mkdir -p $(HANDOFF_DIR)
+	cp -r tests/cases/scan_bankmux $(HANDOFF_DIR)/bigfork_ilf_scan_patterns
+
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/bigfork_ilf,.v _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .gds _scan_chains.txt \
-    _test_pins.txt)
+    _test_pins.txt _scan_patterns/patterns.txt)
 handoff: $(HANDOFF_FILES)
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --proven $(FLOW_DIR)/final.v
 	@ls -l $(HANDOFF_DIR)
