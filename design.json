@@ -43,6 +43,7 @@
   "bench": {
     "top": "bigfork_ilf_tb",
     "files": [
+      "tb/models/bist_fault_pkg.sv",
       "tb/bigfork_ilf_tb.sv"
     ],
     "inc": [],

@@ -23,27 +23,15 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/sram_behavior.sv", "tb/models/fakeram_256x128.sv"]
+model = ["tb/models/bist_fault_pkg.sv", "tb/models/sram_behavior.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/sram_behavior.sv", "tb/models/fakeram_256x64.sv"]
+model = ["tb/models/bist_fault_pkg.sv", "tb/models/sram_behavior.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["tb/models/sram_behavior.sv", "tb/models/fakeram7_128x64.sv"]
-
-# EXTRA BENCH
-# One faulty macro of each kind for BIST, and a full-width picture.
-[[extra_bench]]
-top = "bigfork_ilf_tb"
-files = ["tb/bigfork_ilf_tb.sv"]
-plusargs = [
-  "+test=bist_fault +bist_fault=u_lbuf_luma_3",
-  "+test=bist_fault +bist_fault=u_edge_params",
-  "+test=bist_fault +bist_fault=u_colstore_chroma",
-  "+test=full_width",
-]
+model = ["tb/models/bist_fault_pkg.sv", "tb/models/sram_behavior.sv", "tb/models/fakeram7_128x64.sv"]
 
 # STRUCTURE
 [[allow]]

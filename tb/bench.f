@@ -23,6 +23,7 @@ rtl/sram_128x64.sv
 rtl/sram_256x128.sv
 rtl/sram_256x64.sv
 rtl/sram_collar.sv
+tb/models/bist_fault_pkg.sv
 tb/models/fakeram7_128x64.sv
 tb/models/fakeram_256x128.sv
 tb/models/fakeram_256x64.sv

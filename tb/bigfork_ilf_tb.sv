@@ -26,6 +26,16 @@ module bigfork_ilf_tb;
   localparam int BIST_BUSY = 8;
   localparam int BIST_DONE = 9;
 
+  // BIST_FAIL BITS
+  localparam int MACROS = 21;
+  string fail_bit_macro[MACROS] = '{
+    "u_lbuf_luma_0", "u_lbuf_luma_1", "u_lbuf_luma_2", "u_lbuf_luma_3", "u_lbuf_luma_4",
+    "u_lbuf_luma_5", "u_lbuf_luma_6", "u_lbuf_luma_7", "u_lbuf_luma_8", "u_lbuf_luma_9",
+    "u_lbuf_chroma_0", "u_lbuf_chroma_1", "u_lbuf_chroma_2", "u_lbuf_chroma_3",
+    "u_lbuf_chroma_4", "u_lbuf_chroma_5", "u_lbuf_chroma_6", "u_lbuf_chroma_7",
+    "u_edge_params", "u_colstore_luma", "u_colstore_chroma"
+  };
+
   // PORT AND RESET TIMING
   localparam int REG_LATENCY = 3;        // cycles from the request to its acknowledge
   localparam int RESET_CYCLES = 16;
@@ -864,7 +874,7 @@ module bigfork_ilf_tb;
     reg_write(ADDR_STATUS, 32'h0000_0007);
   endtask
 
-  task automatic run_bist(output int cycles, input logic [31:0] expected_fail = '0);
+  task automatic run_bist(output int cycles, output logic [31:0] result, input logic [31:0] expected_fail = '0);
     logic [31:0] status, fail;
     longint start_cycle;
     longint last_busy = -1;
@@ -875,6 +885,13 @@ module bigfork_ilf_tb;
     start_cycle = cycle;
     bist_watch_from = cycle + 2;
     bist_ready_seen = -1;
+
+    // The first compare comes more than 250 cycles after the start, so this read shows whether the
+    // start cleared the last result.
+    reg_read(ADDR_BIST_FAIL, fail);
+    if (fail !== '0)
+      error($sformatf("BIST_FAIL %h right after the start, 0 expected", fail));
+
     forever begin
       reg_read(ADDR_STATUS, status);
       if (status[BIST_DONE])
@@ -911,7 +928,64 @@ module bigfork_ilf_tb;
       error("BIST_FAIL not read during the test");
     if (bist_ready_seen >= 0 && bist_ready_seen <= last_busy)
       error($sformatf("input ready at cycle %0d while BIST_BUSY", bist_ready_seen));
-    reg_check(ADDR_BIST_FAIL, expected_fail, '1, "BIST result");
+    reg_read(ADDR_BIST_FAIL, result);
+    if (result !== expected_fail)
+      error($sformatf("BIST result: BIST_FAIL reads %h, expected %h", result, expected_fail));
+  endtask
+
+  // FAULT SESSIONS
+  // Every macro has a session, and every fault kind meets each of the three macro sizes. The address
+  // and coupling faults also touch word + 1, which must lie inside the macro.
+  typedef struct {
+    int fail_bit;
+    bist_fault_pkg::kind_t kind;
+    int word;
+  } fault_session_t;
+
+  fault_session_t fault_sessions[] = '{
+    '{0, bist_fault_pkg::STUCK_AT_0, 0},
+    '{1, bist_fault_pkg::STUCK_AT_1, 17},
+    '{2, bist_fault_pkg::TRANSITION, 34},
+    '{3, bist_fault_pkg::ADDRESS, 51},
+    '{4, bist_fault_pkg::COUPLING, 68},
+    '{5, bist_fault_pkg::STUCK_AT_0, 85},
+    '{6, bist_fault_pkg::STUCK_AT_1, 102},
+    '{7, bist_fault_pkg::TRANSITION, 119},
+    '{8, bist_fault_pkg::ADDRESS, 200},
+    '{9, bist_fault_pkg::COUPLING, 254},
+    '{10, bist_fault_pkg::STUCK_AT_0, 255},
+    '{11, bist_fault_pkg::STUCK_AT_1, 136},
+    '{12, bist_fault_pkg::TRANSITION, 153},
+    '{13, bist_fault_pkg::ADDRESS, 170},
+    '{14, bist_fault_pkg::COUPLING, 187},
+    '{15, bist_fault_pkg::STUCK_AT_0, 204},
+    '{16, bist_fault_pkg::STUCK_AT_1, 221},
+    '{17, bist_fault_pkg::TRANSITION, 238},
+    '{18, bist_fault_pkg::STUCK_AT_0, 3},
+    '{18, bist_fault_pkg::STUCK_AT_1, 60},
+    '{18, bist_fault_pkg::TRANSITION, 128},
+    '{18, bist_fault_pkg::ADDRESS, 254},
+    '{18, bist_fault_pkg::COUPLING, 90},
+    '{19, bist_fault_pkg::STUCK_AT_0, 127},
+    '{19, bist_fault_pkg::TRANSITION, 64},
+    '{19, bist_fault_pkg::COUPLING, 125},
+    '{20, bist_fault_pkg::STUCK_AT_1, 1},
+    '{20, bist_fault_pkg::ADDRESS, 126}
+  };
+
+  task automatic run_fault_session(int number);
+    fault_session_t session = fault_sessions[number];
+    string macro = fail_bit_macro[session.fail_bit];
+    logic [31:0] expected_fail = 32'h1 << session.fail_bit;
+    logic [31:0] result;
+    int cycles;
+
+    bist_fault_pkg::select(macro, session.kind, session.word);
+    watchdog_limit += 2 * BIST_LENGTH;
+    run_bist(cycles, result, expected_fail);
+    reg_check(ADDR_STATUS, 32'h1 << BIST_DONE, 32'h0000_0317, $sformatf("STATUS after fault session %0d", number));
+    $display("fault session %0d: %s, %s at word %0d: BIST_FAIL expected %06h, read %06h, %0d cycles", number,
+             macro, bist_fault_pkg::kind_name(session.kind), session.word, expected_fail, result, cycles);
   endtask
 
   // TESTS
@@ -939,6 +1013,7 @@ module bigfork_ilf_tb;
   task automatic test_bist();
     int cycles;
     logic [31:0] status;
+    logic [31:0] result;
 
     reg_check(ADDR_STATUS, '0, '1, "STATUS before BIST");
     reg_check(ADDR_BIST_FAIL, '0, '1, "BIST_FAIL after reset");
@@ -969,13 +1044,32 @@ module bigfork_ilf_tb;
           error($sformatf("STATUS %h: BIST_REFUSED not cleared", status));
       end
     join_none
-    run_bist(cycles);
+    run_bist(cycles, result);
     $display("FIGURE bist_cycles %0d", cycles);
     if (cycles >= BIST_LIMIT)
       error($sformatf("BIST took %0d cycles, limit %0d", cycles, BIST_LIMIT));
 
     run_stream();
     reg_check(ADDR_STATUS, 32'h1 << BIST_DONE, 32'h0000_0317, "STATUS after the picture");
+
+    // one faulty macro per session
+    foreach (fault_sessions[i]) begin
+      run_fault_session(i);
+      if (i == 0) begin
+        wait_cycles(3000);
+        reg_check(ADDR_BIST_FAIL, 32'h1 << fault_sessions[i].fail_bit, '1, "BIST_FAIL while idle");
+        reg_check(ADDR_STATUS, 32'h1 << BIST_DONE, 32'h0000_0317, "STATUS while idle");
+        reg_check(ADDR_BIST_FAIL, 32'h1 << fault_sessions[i].fail_bit, '1, "BIST_FAIL after STATUS");
+      end
+    end
+
+    // fault removed, then a last clean test and picture
+    bist_fault_pkg::clear();
+    watchdog_limit += 2 * BIST_LENGTH;
+    run_bist(cycles, result);
+    void'(load_case("small"));
+    run_stream();
+    reg_check(ADDR_STATUS, 32'h1 << BIST_DONE, 32'h0000_0317, "STATUS after the last picture");
   endtask
 
   task automatic test_bist_refused();
@@ -985,6 +1079,7 @@ module bigfork_ilf_tb;
     int row_side, row_rec, headers;
     int cycles;
     logic [31:0] status;
+    logic [31:0] result;
 
     // a picture with two CTU rows or more
     foreach (names[i]) begin
@@ -1048,7 +1143,7 @@ module bigfork_ilf_tb;
     // start after the last output beat
     run_stream();
     reg_check(ADDR_STATUS, '0, 32'h0000_0317, "STATUS after the picture");
-    run_bist(cycles);
+    run_bist(cycles, result);
     reg_check(ADDR_STATUS, 32'h1 << BIST_DONE, 32'h0000_0317, "STATUS after BIST");
   endtask
 
@@ -1217,67 +1312,11 @@ module bigfork_ilf_tb;
     reg_check(ADDR_STATUS, '0, 32'h0000_0317, "SIDE_ERR cleared");
   endtask
 
-  // The macro named by +bist_fault holds a read bit at 1, so its BIST_FAIL bit must be the only one set.
-  task automatic test_bist_fault();
-    string macro;
-    int index;
-    int cycles;
-    int ticket;
-    logic [31:0] expected_fail;
-    logic [31:0] value;
-
-    if (!$value$plusargs("bist_fault=%s", macro)) begin
-      error("+bist_fault=NAME missing");
-      return;
-    end
-    if ($sscanf(macro, "u_lbuf_luma_%d", index) == 1 && index >= 0 && index < 10)
-      expected_fail = 32'h1 << index;
-    else if ($sscanf(macro, "u_lbuf_chroma_%d", index) == 1 && index >= 0 && index < 8)
-      expected_fail = 32'h1 << (10 + index);
-    else if (macro == "u_edge_params")
-      expected_fail = 32'h1 << 18;
-    else if (macro == "u_colstore_luma")
-      expected_fail = 32'h1 << 19;
-    else if (macro == "u_colstore_chroma")
-      expected_fail = 32'h1 << 20;
-    else begin
-      error($sformatf("no macro %s", macro));
-      return;
-    end
-
-    reg_check(ADDR_BIST_FAIL, '0, '1, "BIST_FAIL after reset");
-    run_bist(cycles, expected_fail);
-    reg_check(ADDR_STATUS, 32'h1 << BIST_DONE, 32'h0000_0317, "STATUS after the first BIST");
-
-    // result held while idle
-    wait_cycles(3000);
-    reg_check(ADDR_BIST_FAIL, expected_fail, '1, "BIST_FAIL while idle");
-    reg_check(ADDR_STATUS, 32'h1 << BIST_DONE, 32'h0000_0317, "STATUS while idle");
-    reg_check(ADDR_BIST_FAIL, expected_fail, '1, "BIST_FAIL after STATUS");
-
-    // The read right behind the start falls in the lead-in of the march, long before the first compare,
-    // so it sees the result cleared.
-    ticket = ticket_next;
-    fork
-      reg_write(ADDR_BIST_CTRL, 32'h1);
-    join_none
-    wait (ticket_next > ticket);
-    reg_read(ADDR_BIST_FAIL, value);
-    if (value !== '0)
-      error($sformatf("BIST_FAIL %h right after a second start, 0 expected", value));
-    reg_check(ADDR_STATUS, 32'h1 << BIST_BUSY, 32'h0000_0317, "STATUS in the second BIST");
-    do
-      reg_read(ADDR_STATUS, value);
-    while (!value[BIST_DONE] && !value[BIST_REFUSED] && cycle < BIST_LIMIT * 4);
-    if (value[BIST_REFUSED] || !value[BIST_DONE])
-      error($sformatf("STATUS %h: second BIST not done", value));
-    reg_check(ADDR_BIST_FAIL, expected_fail, '1, "BIST_FAIL after the second BIST");
-  endtask
-
   // Only a picture of the full width uses the last words of the luma line buffers.
-  task automatic test_full_width();
+  task automatic test_wide();
+    void'(load_case("wide"));
     add_plain_picture(7680, 264);
-    ready_percent = 90;
+    ready_percent = 80;
     run_stream();
   endtask
 
@@ -1316,9 +1355,8 @@ module bigfork_ilf_tb;
       "regs": test_regs();
       "stress": test_stress();
       "stray": test_stray();
-      "bist_fault": test_bist_fault();
-      "full_width": test_full_width();
-      "wide", "grading", "sao_rows", "ctu_edges", "small", "sizes", "two_pict", "corners": test_case(test_name);
+      "wide": test_wide();
+      "grading", "sao_rows", "ctu_edges", "small", "sizes", "two_pict", "corners": test_case(test_name);
       default: error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,4 +1,4 @@
-// Simulation model of fakeram_256x128 in which a write replaces the stored word and one read bit can be held at 1.
+// Simulation model of fakeram_256x128 in which a write replaces the stored word, with the faults of the BIST runs.
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,

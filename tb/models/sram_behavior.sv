@@ -1,4 +1,4 @@
-// Single-port memory behind the macro models, with the fault injection of the BIST runs.
+// Single-port memory behind the macro models, with the faults of the BIST runs.
 module sram_behavior #(
   parameter int WIDTH = 128,
   parameter int WORDS = 256
@@ -11,26 +11,59 @@ module sram_behavior #(
   output logic [WIDTH-1:0]         rdata
 );
 
+  localparam int ADDR_BITS = $clog2(WORDS);
+  localparam int MIDDLE = WIDTH / 2;     // data bit of the cell faults
+
+  import bist_fault_pkg::*;
+
   logic [WIDTH-1:0] mem [WORDS];
-  logic [WIDTH-1:0] stuck = '0;      // read bits held at 1
 
-  // FAULT INJECTION
-  // +bist_fault=NAME holds bit 0 of every read at 1 in the macro under the instance NAME.
-  initial begin
-    string name;
-    string path;
-    path = $sformatf("%m.");
-    if ($value$plusargs("bist_fault=%s", name))
-      for (int i = 0; i + name.len() + 2 <= path.len(); i++)
-        if (path.substr(i, i + name.len() + 1) == {".", name, "."})
-          stuck[0] = 1'b1;
-  end
+  // FAULT SELECTION
+  // The testbench changes the choice between BIST sessions. It is taken at the next clock edge,
+  // ahead of that edge's access.
+  string path;
+  int unsigned serial_seen = 0;
+  kind_t fault = NONE;
+  logic [ADDR_BITS-1:0] fault_word = '0;
+  logic [ADDR_BITS-1:0] fault_next = '0;  // the word above fault_word
 
-  always_ff @(posedge clk) begin
+  initial path = $sformatf("%m");
+
+  // ACCESS
+  always @(posedge clk) begin
+    if (bist_fault_pkg::serial != serial_seen) begin
+      serial_seen = bist_fault_pkg::serial;
+      fault = bist_fault_pkg::kind_at(path);
+      fault_word = ADDR_BITS'(bist_fault_pkg::word);
+      fault_next = fault_word + 1'b1;
+    end
+
     if (ce) begin
-      if (we)
-        mem[addr] <= wdata;
-      rdata <= mem[addr] | stuck;
+      if (fault == NONE) begin
+        if (we)
+          mem[addr] <= wdata;
+        rdata <= mem[addr];
+      end else begin : faulty
+        logic [ADDR_BITS-1:0] location;
+        logic [WIDTH-1:0] stored;
+        logic [WIDTH-1:0] written;
+
+        location = (fault == ADDRESS && addr == fault_next) ? fault_word : addr;
+        stored = mem[location];
+        if (we) begin
+          written = wdata;
+          if (fault == TRANSITION && location == fault_word && !stored[MIDDLE])
+            written[MIDDLE] = 1'b0;
+          if (fault == COUPLING && location == fault_word && !stored[MIDDLE] && wdata[MIDDLE])
+            mem[fault_next][MIDDLE] <= 1'b1;
+          mem[location] <= written;
+        end
+        if (location == fault_word && fault == STUCK_AT_0)
+          stored[MIDDLE] = 1'b0;
+        if (location == fault_word && fault == STUCK_AT_1)
+          stored[MIDDLE] = 1'b1;
+        rdata <= stored;
+      end
     end
   end
 

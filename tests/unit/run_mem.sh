@@ -4,7 +4,7 @@ set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${1:-$(mktemp -d /tmp/ilf_unit.XXXXXX)}
 CELLS=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-MODELS="$ROOT/tb/models/sram_behavior.sv $ROOT/tb/models/fakeram_256x128.sv $ROOT/tb/models/fakeram_256x64.sv $ROOT/tb/models/fakeram7_128x64.sv"
+MODELS="$ROOT/tb/models/bist_fault_pkg.sv $ROOT/tb/models/sram_behavior.sv $ROOT/tb/models/fakeram_256x128.sv $ROOT/tb/models/fakeram_256x64.sv $ROOT/tb/models/fakeram7_128x64.sv"
 SRAMS="$ROOT/rtl/sram_collar.sv $ROOT/rtl/sram_256x128.sv $ROOT/rtl/sram_256x64.sv $ROOT/rtl/sram_128x64.sv"
 mkdir -p "$BUILD"
 
