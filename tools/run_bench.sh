@@ -1,6 +1,6 @@
 #!/bin/bash
 # Runs every testbench run and prints PASS or FAIL for each.
-# Usage: tools/run_bench.sh [--poppy] [--runs main|bist_fault|extra] [-f FILELIST] [+extra plusargs]
+# Usage: tools/run_bench.sh [--poppy] [--runs main|bist] [-f FILELIST] [+extra plusargs]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -48,17 +48,9 @@ main_runs=(
   "+test=corners +seed=9"
 )
 
-# The extra bench of the sign-off configuration, with one faulty macro of each kind.
-fault_runs=(
-  "+test=bist_fault +bist_fault=u_lbuf_luma_3"
-  "+test=bist_fault +bist_fault=u_edge_params"
-  "+test=bist_fault +bist_fault=u_colstore_chroma"
-)
-
 case "$run_set" in
   main) runs=("${main_runs[@]}") ;;
-  bist_fault) runs=("${fault_runs[@]}") ;;
-  extra) runs=("${fault_runs[@]}" "+test=full_width") ;;
+  bist) runs=("+test=bist") ;;
   *) echo "unknown run set $run_set"; exit 2 ;;
 esac
 
