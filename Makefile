@@ -117,7 +117,7 @@ bench:
 	bash tools/run_bench.sh
 
 bist-fault:
-	bash tools/run_bench.sh --runs bist_fault
+	bash tools/run_bench.sh --runs bist
 
 # The sign-off command's function checks on the RTL and bench, with their own output folder.
 function:
@@ -132,7 +132,8 @@ SIGNOFF_CORES ?= 6
 .PHONY: signoff
 signoff: route
 	@status=0; \
-	for check in equiv-final equiv-final-refuses clock-check check-vt check-layout scan-shift xcheck; do \
+	for check in equiv-final equiv-final-refuses clock-check check-vt check-layout scan-shift scan-patterns \
+	    scan-bankmux scan-bankmux-refuses xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(SIGNOFF) run signoff/bigfork_ilf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
