@@ -39,8 +39,9 @@ package bist_fault_pkg;
   endfunction
 
   // INSTANCE MATCH
-  // The name must stand whole in the path. A netlist keeps the flattened instance as an escaped
-  // name (\u_lbuf_luma_3.u_macro), so the name may follow a backslash as well as a dot.
+  // A netlist keeps the flattened instance as an escaped name (\u_lbuf_luma_3.u_macro), and a
+  // simulator that flattens it again may put a prefix in front (u_u_lbuf_luma_3.u_macro). So only
+  // the end of the name must meet a boundary. No macro instance name ends another one.
   function automatic bit is_word_char(byte c);
     return (c >= "a" && c <= "z") || (c >= "A" && c <= "Z") || (c >= "0" && c <= "9") || c == "_" || c == "$";
   endfunction
@@ -51,7 +52,6 @@ package bist_fault_pkg;
       return 1'b0;
     for (int i = 0; i <= last; i++)
       if (path.substr(i, i + name.len() - 1) == name &&
-          (i == 0 || !is_word_char(path[i - 1])) &&
           (i == last || !is_word_char(path[i + name.len()])))
         return 1'b1;
     return 1'b0;
