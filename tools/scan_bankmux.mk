@@ -15,6 +15,7 @@ bankmux-netlist: $(FLOW_DIR)/final.v $(FLOW_DIR)/5_scan_stitch.odb
 # PATTERNS
 scan-patterns: bankmux-netlist
 	@rm -rf $(BANKMUX_DIR)/patterns
+	@mkdir -p $(BANKMUX_DIR)
 	@$(PYTHON) scripts/scan_patterns.py --chains $(FLOW_DIR)/scan_chains.txt --netlist $(BANKMUX_NETLIST) \
 	    --out $(BANKMUX_DIR)/patterns > $(BANKMUX_DIR)/patterns.log
 	@tail -2 $(BANKMUX_DIR)/patterns.log
