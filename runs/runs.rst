@@ -15,6 +15,7 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 005  9883a14 ECO on routed design  func/bist +28.5   0       +9.2 FF  0 [#]_   0     -             -
 005b d1b0bb1 ECO on routed design  func/bist +49.1   0       +13.7 FF 0 [#]_   0     -             -
 006  5c2d7d1 ECO on routed design  func/bist +33.9   0       +9.8 FF  0 [#]_   0     114,720       17,327
+1.0  7d844b7 ECO on routed design  func/bist +33.9   0       +9.8 FF  0 [#]_   0     114,720       17,327
 ==== ======= ===================== ========= ======= ======= ======== ======== ===== ============= ===========
 
 .. [#] 429 gcell edges over a 25% reserve, all with free tracks.
@@ -22,6 +23,8 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 .. [#] 2,144 gcell edges over the reserve after repair, all with free tracks.
 .. [#] 2,307 gcell edges over the reserve after repair, all with free tracks; the cell
    area counts taps, without fill.
+.. [#] The release build, from an empty build folder: synthesis, the final DEF and the
+   final netlist are byte for byte those of signoff run 003's layout (391b637).
 
 - 001_first_synthesis.rst: the first full synthesis and placement, and the synthesis
   settings that closed placed timing (runs 001 and 002).
@@ -33,3 +36,6 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 - 006_freeze.rst: the frozen RTL in the fixed outline (run 006).
 - signoff_002.rst: the second whole sign-off run, on run 006's layout.
 - signoff_003.rst: the third whole run, with the pending list cleared: SIGNOFF PASS.
+- 007_final_reports.rst: memory paths, cell accounting and congestion of the final
+  layout, read again without a change.
+- signoff_004.rst: the release run of 1.0.
