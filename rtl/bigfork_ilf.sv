@@ -71,6 +71,7 @@ module bigfork_ilf
   ilf_regs u_regs (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .hold           (hold),
     .reg_req        (reg_req),
     .reg_wr         (reg_wr),
@@ -135,6 +136,7 @@ module bigfork_ilf
   ilf_input u_input (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .hold        (hold),
     .bist_hold   (bist_hold),
     .first_taken (first_taken),
@@ -156,6 +158,7 @@ module bigfork_ilf
   ilf_side u_side (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .hold         (hold),
     .bist_hold    (bist_hold),
     .side_valid   (side_valid),
@@ -217,6 +220,7 @@ module bigfork_ilf
   ) u_window (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .smp_valid    (smp_valid),
     .smp_ready    (smp_ready),
     .smp_data     (smp_data),
@@ -266,6 +270,7 @@ module bigfork_ilf
   ilf_output u_output (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .hold           (hold),
     .out_valid      (out_valid),
     .out_ready      (out_ready),

@@ -2,6 +2,7 @@
 module ilf_deblock import ilf_pkg::*; (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  pic_cfg_t cfg,
 
   // STEP
@@ -487,6 +488,7 @@ module ilf_deblock import ilf_pkg::*; (
   ilf_linebuf u_linebuf (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .ux(ux),
     .start(first),
     .start_read(lbuf_read),

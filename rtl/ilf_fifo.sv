@@ -6,6 +6,7 @@ module ilf_fifo #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
   input  logic                     hold,   // holds ready low
   output logic                     ready,
   input  logic                     push,

@@ -2,6 +2,7 @@
 module ilf_input (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         hold,
   input  logic         bist_hold,
   input  logic         first_taken,   // side link, same stage as this port register
@@ -64,6 +65,7 @@ module ilf_input (
   ) u_fifo (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .hold      (hold | bist_hold),
     .ready     (rec_ready),
     .push      (push),

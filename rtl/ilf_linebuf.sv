@@ -2,6 +2,7 @@
 module ilf_linebuf import ilf_pkg::*; (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic [9:0] ux,
   input  logic start,                        // first cycle of a step, ux valid
   input  logic start_read,                   // with start: the step reads

@@ -2,6 +2,7 @@
 module ilf_offset import ilf_pkg::*; (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  pic_cfg_t cfg,
 
   // HANDOFF FROM THE DEBLOCKING STAGE

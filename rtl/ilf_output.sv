@@ -2,6 +2,7 @@
 module ilf_output (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         hold,
 
   input  logic         out_valid,
@@ -41,6 +42,7 @@ module ilf_output (
   ) u_fifo (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .hold      (1'b0),
     .ready     (out_ready),
     .push      (push),

@@ -2,6 +2,7 @@
 module ilf_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        hold,           // port outputs quiet
 
   input  logic        reg_req,

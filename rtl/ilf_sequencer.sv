@@ -2,6 +2,7 @@
 module ilf_sequencer import ilf_pkg::*; (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   input  logic smp_valid,
   output logic smp_ready,

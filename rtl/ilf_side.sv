@@ -4,6 +4,7 @@ module ilf_side
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        hold,
   input  logic        bist_hold,
 
@@ -90,6 +91,7 @@ module ilf_side
   ) u_fifo (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .hold      (hold | bist_hold),
     .ready     (side_ready),
     .push      (push),

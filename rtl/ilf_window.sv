@@ -4,6 +4,7 @@ module ilf_window import ilf_pkg::*; #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   input  logic smp_valid,
   output logic smp_ready,
@@ -89,6 +90,7 @@ module ilf_window import ilf_pkg::*; #(
   ilf_sequencer u_sequencer (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .smp_valid(smp_valid),
     .smp_ready(smp_ready),
     .smp_data(smp_data),
@@ -151,6 +153,7 @@ module ilf_window import ilf_pkg::*; #(
   ilf_deblock u_deblock (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .cfg(cfg),
     .step_valid(step_valid),
     .step_take(step_take),
@@ -227,6 +230,7 @@ module ilf_window import ilf_pkg::*; #(
   ilf_offset u_offset (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .cfg(cfg),
     .hand_valid(hand_valid),
     .hand_ready(hand_ready),

@@ -3,6 +3,7 @@ module tb_regs;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        rst;
+  logic        scan_en = 1'b0;
   logic        hold;
 
   logic        reg_req = 1'b0;
@@ -46,7 +47,7 @@ module tb_regs;
   ilf_reset u_reset (.clk, .rst_n, .rst, .hold);
 
   ilf_regs dut (
-    .clk, .rst, .hold, .reg_req, .reg_wr, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
+    .clk, .rst, .scan_en, .hold, .reg_req, .reg_wr, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
     .cfg_load, .pic_width, .pic_height, .bit8, .alpha_offset, .beta_offset, .cb_delta, .cr_delta,
     .picture_active, .side_err, .unit_taken, .stall_in, .stall_out, .stall_order,
     .bist_start, .bist_hold, .bist_busy, .bist_done, .bist_fail

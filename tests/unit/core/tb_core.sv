@@ -6,6 +6,7 @@ module tb_core;
   logic clk = 1'b0;
   always #1 clk = ~clk;
   logic rst;
+  logic scan_en = 1'b0;
 
   // CASE
   logic [31:0] meta [64];

@@ -6,6 +6,7 @@ module ilf_window
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               smp_valid,
   output logic               smp_ready,
   input  logic [159:0]       smp_data,

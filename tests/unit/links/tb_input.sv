@@ -4,6 +4,7 @@ module tb_input;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
+  logic         scan_en = 1'b0;
   logic         hold = 1'b1;
   logic         bist_hold = 1'b0;
   logic         first_taken = 1'b0;

@@ -2,6 +2,7 @@ module tb_output;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
+  logic         scan_en = 1'b0;
   logic         hold = 1'b1;
   logic         out_valid = 1'b0;
   logic         out_ready;

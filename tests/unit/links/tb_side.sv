@@ -6,6 +6,7 @@ module tb_side;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
+  logic        scan_en = 1'b0;
   logic        hold = 1'b1;
   logic        bist_hold = 1'b0;
   logic        side_valid = 1'b0;
