@@ -6,7 +6,8 @@ CELL_STAGES := 1_floorplan 4_place 5_scan_stitch 6_detail_place 7_cts 8_global_r
 # The router's check of run 006 named this box as the tightest area after global routing.
 CONGESTION_BOX ?= 193.8 115.1 196.1 117.4
 
-.PHONY: memory-paths memory-paths-refuses cell-count cell-count-refuses congestion-picture
+.PHONY: memory-paths memory-paths-refuses enable-slack enable-slack-refuses cell-count cell-count-refuses \
+    congestion-picture
 
 # MEMORY PATHS
 memory-paths:
@@ -26,6 +27,23 @@ memory-paths-refuses:
 	    $(PNR_RUN) -log $(REPORTS_DIR)/refuses/memory/memory_paths.log flow/report_memory_paths.tcl > /dev/null
 	grep '^FAIL no cells match .*luma_slot' $(REPORTS_DIR)/refuses/memory/memory_paths.txt
 	rm -f $(REPORTS_DIR)/refuses/memory/renamed.odb
+
+# ENABLE SLACK
+# The hold muxes of the enabled registers, grouped by enable, with the worst setup slack through the
+# enable pins in func and bist at SS. The table is written under $(FLOW_DIR)/reports.
+ENABLE_REPORT ?= $(FLOW_DIR)/reports/enable_slack.txt
+enable-slack:
+	@mkdir -p $(REPORTS_DIR)/logs
+	@rm -f $(ENABLE_REPORT)
+	ENABLE_REPORT=$(ENABLE_REPORT) $(PNR_RUN) -log $(REPORTS_DIR)/logs/enable_slack.log flow/report_enable_slack.tcl > /dev/null; \
+	    status=$$?; cat $(ENABLE_REPORT); exit $$status
+
+# The report must fail on a database without scan flops: the floorplan's, taken before the scan swap.
+enable-slack-refuses:
+	rm -rf $(REPORTS_DIR)/refuses/enable; mkdir -p $(REPORTS_DIR)/refuses/enable
+	! env ENABLE_DB=$(FLOW_DIR)/1_floorplan.odb ENABLE_REPORT=$(REPORTS_DIR)/refuses/enable/enable_slack.txt \
+	    $(PNR_RUN) -log $(REPORTS_DIR)/refuses/enable/enable_slack.log flow/report_enable_slack.tcl > /dev/null
+	grep '^FAIL no scan flops' $(REPORTS_DIR)/refuses/enable/enable_slack.txt
 
 # CELL ACCOUNTING
 # Each stage's database is listed in a session of its own, since a session holds one design.
