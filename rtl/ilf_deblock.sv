@@ -200,6 +200,7 @@ module ilf_deblock import ilf_pkg::*; (
   logic hand;
   logic at_end;                        // t has reached t_end
   logic [4:0] t_next;
+  logic step_clk;
 
   assign step_take = step_valid && !active;
   assign idle = !active;
@@ -286,55 +287,80 @@ module ilf_deblock import ilf_pkg::*; (
     write_index <= 3'(t_next - T_WRITE);
   end
 
-  always_ff @(posedge clk) begin
-    if (step_take) begin
-      ux <= step_ux;
-      uy <= step_uy;
-      lx <= step_lx;
-      ly <= step_ly;
-      unit <= step_unit;
-      flush_right <= step_flush_right;
-      flush_bottom <= step_flush_bottom;
-      last <= step_last;
-      own <= step_own;
-      below <= step_below;
-      prev_own_y <= step_prev_own_y;
-      record <= step_record;
-      own_direction <= direction_of(step_own[0].kind);
-      ly_select <= 16'(1) << step_ly[3:0];
-      for (int comp = 0; comp < 3; comp++)
-        below_direction[comp] <= direction_of(step_below[comp].kind);
-      prev_below_direction <= direction_of(step_prev_below_y.kind);
-      from_store <= step_lx == 5'd0 && step_not_left;
-      to_store <= step_lx == 5'd15 && !step_last_column;
-      lbuf_read <= step_ly == 5'd0 && step_not_top;
-      lbuf_write <= step_ly == 5'd15 && !step_last_row;
-      row_above <= step_ly != 5'd0;
-      overflow <= step_ly[4];
-      if (step_lx == 5'd15 && !step_last_column)
-        t_end <= T_END_STORE;
-      else if (step_ly == 5'd15 && !step_last_row)
-        t_end <= T_END_LBUF;
-      else
-        t_end <= T_END;
-    end
+  clock_gate u_step_gate (
+    .clk(clk),
+    .en(step_take),
+    .test_en(scan_en),
+    .gclk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    ux <= step_ux;
+    uy <= step_uy;
+    lx <= step_lx;
+    ly <= step_ly;
+    unit <= step_unit;
+    flush_right <= step_flush_right;
+    flush_bottom <= step_flush_bottom;
+    last <= step_last;
+    own <= step_own;
+    below <= step_below;
+    prev_own_y <= step_prev_own_y;
+    record <= step_record;
+    own_direction <= direction_of(step_own[0].kind);
+    ly_select <= 16'(1) << step_ly[3:0];
+    for (int comp = 0; comp < 3; comp++)
+      below_direction[comp] <= direction_of(step_below[comp].kind);
+    prev_below_direction <= direction_of(step_prev_below_y.kind);
+    from_store <= step_lx == 5'd0 && step_not_left;
+    to_store <= step_lx == 5'd15 && !step_last_column;
+    lbuf_read <= step_ly == 5'd0 && step_not_top;
+    lbuf_write <= step_ly == 5'd15 && !step_last_row;
+    row_above <= step_ly != 5'd0;
+    overflow <= step_ly[4];
+    if (step_lx == 5'd15 && !step_last_column)
+      t_end <= T_END_STORE;
+    else if (step_ly == 5'd15 && !step_last_row)
+      t_end <= T_END_LBUF;
+    else
+      t_end <= T_END;
   end
 
   // RECORDS
   // The record of the unit above comes with the row-store slot.
-  neighbor_t left_store [16];
+  neighbor_t [15:0] left_store;        // packed, so that the gated elements are not taken for a memory
   neighbor_t previous;
   neighbor_t above;
+  logic previous_load;
+  logic previous_clk;
+  logic [15:0] left_store_load;
+  logic [15:0] left_store_clk;
 
-  always_ff @(posedge clk) begin
-    if (first) begin
-      if (unit) begin
-        previous <= neighbor_of(record);
-        if (to_store)
-          for (int i = 0; i < 16; i++)
-            if (ly_select[i])
-              left_store[i] <= neighbor_of(record);
-      end
+  assign previous_load = first && unit;
+
+  clock_gate u_previous_gate (
+    .clk(clk),
+    .en(previous_load),
+    .test_en(scan_en),
+    .gclk(previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous <= neighbor_of(record);
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_left_store
+    assign left_store_load[i] = first && unit && to_store && ly_select[i];
+
+    clock_gate u_left_store_gate (
+      .clk(clk),
+      .en(left_store_load[i]),
+      .test_en(scan_en),
+      .gclk(left_store_clk[i])
+    );
+
+    always_ff @(posedge left_store_clk[i]) begin
+      left_store[i] <= neighbor_of(record);
     end
   end
 
@@ -348,6 +374,8 @@ module ilf_deblock import ilf_pkg::*; (
   logic [3:0][7:0] ep_low;             // bits 7:0 of each 16-bit lane
   logic [14:0] ep_high;                // bits 15:8 of lanes 0 and 1, grade words only
   logic [46:0] ep_grade;
+  logic [2:0] edge_acc_load;
+  logic [2:0] edge_acc_clk;
 
   assign grade_read = at_1 && from_store && !flush_bottom;
   assign grade_write = at_grade_write && to_store && !flush_bottom;
@@ -387,8 +415,21 @@ module ilf_deblock import ilf_pkg::*; (
 
   always_ff @(posedge clk) begin
     ep_addr <= first ? ux[9:2] : {4'b1111, ly[3:0]};
-    if (first && lbuf_write && ux[1:0] != 2'd3)
-      edge_acc[ux[1:0]] <= {record.qp, record.intra};
+  end
+
+  for (genvar u = 0; u < 3; u++) begin : g_edge_acc
+    assign edge_acc_load[u] = first && lbuf_write && ux[1:0] == 2'(u);
+
+    clock_gate u_edge_acc_gate (
+      .clk(clk),
+      .en(edge_acc_load[u]),
+      .test_en(scan_en),
+      .gclk(edge_acc_clk[u])
+    );
+
+    always_ff @(posedge edge_acc_clk[u]) begin
+      edge_acc[u] <= {record.qp, record.intra};
+    end
   end
 
   // GRADES
@@ -401,22 +442,44 @@ module ilf_deblock import ilf_pkg::*; (
   logic [1:0] bs_luma_on;
   logic [1:0] bs_chroma_on;
   thresholds_t bs_limits;
+  logic neighbor_load;
+  logic neighbor_clk;
+  logic record_copy_clk;
 
-  always_ff @(posedge clk) begin
+  assign neighbor_load = first || at_2;
+
+  clock_gate u_neighbor_gate (
+    .clk(clk),
+    .en(neighbor_load),
+    .test_en(scan_en),
+    .gclk(neighbor_clk)
+  );
+
+  clock_gate u_record_copy_gate (
+    .clk(clk),
+    .en(first),
+    .test_en(scan_en),
+    .gclk(record_copy_clk)
+  );
+
+  always_ff @(posedge neighbor_clk) begin
     if (first) begin
       bs_p <= record_of(from_store ? left_store[ly[3:0]] : previous);
-      bs_q <= record;
       bs_horizontal <= 1'b0;
       bs_top <= 1'b0;
       bs_exists <= unit && ux != 10'd0;
       bs_grid <= !ux[0];
-    end else if (at_2) begin
+    end else begin
       bs_p <= lbuf_read ? top_record : record_of(above);
       bs_horizontal <= 1'b1;
       bs_top <= lbuf_read;
       bs_exists <= unit && uy != 10'd0;
       bs_grid <= !uy[0];
     end
+  end
+
+  always_ff @(posedge record_copy_clk) begin
+    bs_q <= record;
   end
 
   ilf_bs u_bs (
@@ -443,34 +506,84 @@ module ilf_deblock import ilf_pkg::*; (
   half_grade_t left_grade;              // left four columns of the horizontal region
   half_grade_t previous_grade;
   half_grade_t right_grade;
+  logic vertical_grade_clk;
+  logic horizontal_grade_clk;
+  logic left_grade_load;
+  logic left_grade_clk;
+  logic hand_clk;                       // also the left data that only the handoff loads
 
   assign right_grade = '{luma_on: horizontal_grade.luma_on[1], chroma_on: horizontal_grade.chroma_on[1],
                          limits: horizontal_grade.limits};
+  assign left_grade_load = (first && (flush_bottom || !from_store)) || (at_3 && from_store && !flush_bottom);
 
-  always_ff @(posedge clk) begin
-    if (at_vertical_grade)
-      vertical_grade <= '{luma_on: bs_luma_on, chroma_on: bs_chroma_on, limits: bs_limits};
-    if (at_horizontal_grade)
-      horizontal_grade <= '{luma_on: bs_luma_on, chroma_on: bs_chroma_on, limits: bs_limits};
-    if (first) begin
-      if (flush_bottom)
-        left_grade <= '0;
-      else if (!from_store)
-        left_grade <= previous_grade;
-    end
+  clock_gate u_vertical_grade_gate (
+    .clk(clk),
+    .en(at_vertical_grade),
+    .test_en(scan_en),
+    .gclk(vertical_grade_clk)
+  );
+
+  clock_gate u_horizontal_grade_gate (
+    .clk(clk),
+    .en(at_horizontal_grade),
+    .test_en(scan_en),
+    .gclk(horizontal_grade_clk)
+  );
+
+  clock_gate u_left_grade_gate (
+    .clk(clk),
+    .en(left_grade_load),
+    .test_en(scan_en),
+    .gclk(left_grade_clk)
+  );
+
+  clock_gate u_hand_gate (
+    .clk(clk),
+    .en(hand),
+    .test_en(scan_en),
+    .gclk(hand_clk)
+  );
+
+  always_ff @(posedge vertical_grade_clk) begin
+    vertical_grade <= '{luma_on: bs_luma_on, chroma_on: bs_chroma_on, limits: bs_limits};
+  end
+
+  always_ff @(posedge horizontal_grade_clk) begin
+    horizontal_grade <= '{luma_on: bs_luma_on, chroma_on: bs_chroma_on, limits: bs_limits};
+  end
+
+  always_ff @(posedge left_grade_clk) begin
     if (at_3 && from_store && !flush_bottom)
       left_grade <= half_grade_t'(ep_grade);
-    if (hand)
-      previous_grade <= right_grade;
+    else if (flush_bottom)
+      left_grade <= '0;
+    else
+      left_grade <= previous_grade;
+  end
+
+  always_ff @(posedge hand_clk) begin
+    previous_grade <= right_grade;
   end
 
   // EDGE-PARAMETER WRITE DATA
-  always_ff @(posedge clk) begin
+  logic edge_data_load;
+  logic edge_data_clk;
+
+  assign edge_data_load = first || grade_write;
+
+  clock_gate u_edge_data_gate (
+    .clk(clk),
+    .en(edge_data_load),
+    .test_en(scan_en),
+    .gclk(edge_data_clk)
+  );
+
+  always_ff @(posedge edge_data_clk) begin
     if (first) begin
       ep_high <= '0;
       for (int u = 0; u < 4; u++)
         ep_low[u] <= u == 32'(ux[1:0]) || u == 3 ? {record.qp, record.intra} : edge_acc[u % 3];
-    end else if (grade_write) begin
+    end else begin
       {ep_high, ep_low} <= right_grade;
     end
   end
@@ -540,6 +653,8 @@ module ilf_deblock import ilf_pkg::*; (
   sample_t [1:0][2:0][3:0] above_rows_chroma;      // rows 4uy-3 .. 4uy-1
   sample_t [7:0] top_row;                          // row 8uy-5
   sample_t [1:0][1:0][3:0] top_rows_chroma;        // rows 4uy-4, 4uy-3
+  logic above_load;
+  logic above_clk;
 
   sample_t [7:0][7:0] vertical_out;                // [row][column], columns 8ux-4 ..
   sample_t [1:0][3:0][3:0] vertical_out_chroma;    // columns 4ux-2 ..
@@ -576,13 +691,20 @@ module ilf_deblock import ilf_pkg::*; (
 
   // A CTU's first unit row takes its rows above from the line buffer or not at all, so no slot is read
   // before it is written in the picture.
-  always_ff @(posedge clk) begin
-    if (at_2 && row_above) begin
-      above_rows <= slot_in.vertical;
-      above_rows_chroma <= slot_in.vertical_chroma;
-      top_row <= slot_in.deblocked;
-      top_rows_chroma <= slot_in.deblocked_chroma;
-    end
+  assign above_load = at_2 && row_above;
+
+  clock_gate u_above_gate (
+    .clk(clk),
+    .en(above_load),
+    .test_en(scan_en),
+    .gclk(above_clk)
+  );
+
+  always_ff @(posedge above_clk) begin
+    above_rows <= slot_in.vertical;
+    above_rows_chroma <= slot_in.vertical_chroma;
+    top_row <= slot_in.deblocked;
+    top_rows_chroma <= slot_in.deblocked_chroma;
   end
 
   assign above = slot_in.record;
@@ -629,6 +751,13 @@ module ilf_deblock import ilf_pkg::*; (
   logic [61:0] luma_read;
   logic [59:0] chroma_read;
   logic read_comp;
+  logic left_top_load;
+  logic left_top_clk;
+  logic [7:0] capture_load;                        // column-store word k back
+  logic [7:0] recon_load;
+  logic [7:0] recon_clk;
+  logic [7:0] deblocked_load;
+  logic [7:0] deblocked_clk;
 
   always_comb begin
     read_comp = capture_index[2];
@@ -642,50 +771,123 @@ module ilf_deblock import ilf_pkg::*; (
       chroma_read = csc_rdata[59:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (at_1 && from_store) begin
+  // Top and lower corners
+  assign left_top_load = (at_1 && from_store) || hand;
+
+  clock_gate u_left_top_gate (
+    .clk(clk),
+    .en(left_top_load),
+    .test_en(scan_en),
+    .gclk(left_top_clk)
+  );
+
+  always_ff @(posedge left_top_clk) begin
+    if (hand) begin
+      left_top[1] <= top_row[7];
+      for (int comp = 0; comp < 2; comp++) begin
+        for (int r = 0; r < 2; r++) begin
+          left_top_chroma[comp][r] <= top_rows_chroma[comp][r][3:1];
+          left_lower_chroma[comp][r] <= vertical_out_chroma[comp][2 + r][3:2];
+        end
+      end
+    end else begin
       left_top[1] <= column_top;
       left_top_chroma <= column_top_chroma;
       left_lower_chroma <= carry_chroma;
     end
+  end
 
-    if (capturing && from_store) begin
-      left_recon[capture_index] <= luma_read[39:0];
-      left_deblocked[capture_index][1] <= luma_read[59:50];
-      left_sign_store[capture_index] <= luma_read[61:60];
-      if (capture_index == 3'd4)
-        left_row4[1] <= luma_read[49:40];
-      if (capture_index >= 3'd5)
-        left_lower[capture_index - 3'd5] <= luma_read[49:40];
-      if (capture_index == 3'd7)
-        column_top <= luma_read[59:50];
-      left_recon_chroma[read_comp][capture_index[1:0]] <= chroma_read[29:0];
-      left_deblocked_chroma[read_comp][capture_index[1:0]] <= chroma_read[59:30];
-      if (capture_index[1])
-        column_top_chroma[read_comp][capture_index[0]] <= chroma_read[59:30];
+  always_ff @(posedge hand_clk) begin
+    left_top[0] <= top_row[6];
+    left_row4[0] <= vertical_out[4][6];
+    for (int r = 0; r < 8; r++)
+      left_deblocked[r][0] <= horizontal_out[r][6];
+  end
+
+  // Column-store words
+  // Word k of a read comes back with capture_index k and loads row k of the luma registers and
+  // row k mod 4 of chroma component k / 4.
+  for (genvar k = 0; k < 8; k++) begin : g_word
+    assign capture_load[k] = capturing && from_store && capture_index == 3'(k);
+    assign recon_load[k] = capture_load[k] || at_results;
+    assign deblocked_load[k] = capture_load[k] || hand;
+
+    clock_gate u_recon_gate (
+      .clk(clk),
+      .en(recon_load[k]),
+      .test_en(scan_en),
+      .gclk(recon_clk[k])
+    );
+
+    clock_gate u_deblocked_gate (
+      .clk(clk),
+      .en(deblocked_load[k]),
+      .test_en(scan_en),
+      .gclk(deblocked_clk[k])
+    );
+
+    always_ff @(posedge recon_clk[k]) begin
+      if (at_results) begin
+        left_recon[k] <= unit_luma[k][7:4];
+        left_recon_chroma[k / 4][k % 4] <= unit_chroma[k / 4][k % 4][3:1];
+      end else begin
+        left_recon[k] <= luma_read[39:0];
+        left_recon_chroma[k / 4][k % 4] <= chroma_read[29:0];
+      end
     end
 
-    if (at_results) begin
-      for (int r = 0; r < 8; r++)
-        left_recon[r] <= unit_luma[r][7:4];
-      for (int comp = 0; comp < 2; comp++)
-        for (int r = 0; r < 4; r++)
-          left_recon_chroma[comp][r] <= unit_chroma[comp][r][3:1];
+    always_ff @(posedge deblocked_clk[k]) begin
+      if (hand) begin
+        left_deblocked[k][1] <= horizontal_out[k][7];
+        left_deblocked_chroma[k / 4][k % 4] <= horizontal_out_chroma[k / 4][k % 4][3:1];
+      end else begin
+        left_deblocked[k][1] <= luma_read[59:50];
+        left_deblocked_chroma[k / 4][k % 4] <= chroma_read[59:30];
+      end
     end
 
-    if (hand) begin
-      for (int r = 0; r < 8; r++)
-        left_deblocked[r] <= horizontal_out[r][7:6];
-      left_row4 <= vertical_out[4][7:6];
-      left_top <= top_row[7:6];
-      for (int r = 0; r < 3; r++)
-        left_lower[r] <= vertical_out[5 + r][7];
-      for (int comp = 0; comp < 2; comp++) begin
-        for (int r = 0; r < 4; r++)
-          left_deblocked_chroma[comp][r] <= horizontal_out_chroma[comp][r][3:1];
-        for (int r = 0; r < 2; r++) begin
-          left_top_chroma[comp][r] <= top_rows_chroma[comp][r][3:1];
-          left_lower_chroma[comp][r] <= vertical_out_chroma[comp][2 + r][3:2];
+    if (k == 4) begin : g_row4
+      always_ff @(posedge deblocked_clk[k]) begin
+        if (hand)
+          left_row4[1] <= vertical_out[4][7];
+        else
+          left_row4[1] <= luma_read[49:40];
+      end
+    end
+
+    if (k >= 5) begin : g_lower
+      always_ff @(posedge deblocked_clk[k]) begin
+        if (hand)
+          left_lower[k - 5] <= vertical_out[k][7];
+        else
+          left_lower[k - 5] <= luma_read[49:40];
+      end
+    end
+
+    // Words 0, 1, 4 and 5 load only two sign bits here, which keep their mux.
+    if (k % 4 < 2) begin : g_sign
+      always_ff @(posedge clk) begin
+        if (capture_load[k])
+          left_sign_store[k] <= luma_read[61:60];
+      end
+    end else begin : g_column_top
+      logic column_top_clk;
+
+      clock_gate u_column_top_gate (
+        .clk(clk),
+        .en(capture_load[k]),
+        .test_en(scan_en),
+        .gclk(column_top_clk)
+      );
+
+      always_ff @(posedge column_top_clk) begin
+        left_sign_store[k] <= luma_read[61:60];
+        column_top_chroma[k / 4][k % 2] <= chroma_read[59:30];
+      end
+
+      if (k == 7) begin : g_luma
+        always_ff @(posedge column_top_clk) begin
+          column_top <= luma_read[59:50];
         end
       end
     end
@@ -700,6 +902,9 @@ module ilf_deblock import ilf_pkg::*; (
   logic [3:0][ALPHA_BITS-1:0] lane_alpha;
   logic [3:0][BETA_BITS-1:0] lane_beta;
   sample_t [3:0][7:0] lane_out;
+  logic lane_clk;
+  logic [7:0] result_load;                         // one per result slot
+  logic [7:0] result_clk;
 
   function automatic logic [ALPHA_BITS-1:0] alpha_of(thresholds_t limits, int comp);
     return comp == 0 ? limits.alpha_y : comp == 1 ? limits.alpha_cb : limits.alpha_cr;
@@ -709,73 +914,78 @@ module ilf_deblock import ilf_pkg::*; (
     return comp == 0 ? limits.beta_y : comp == 1 ? limits.beta_cb : limits.beta_cr;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (lining) begin
-      for (int l = 0; l < 4; l++) begin
-        lane_line[l] <= '0;
-        case (line_slot)
-          3'd0, 3'd3: begin
-            int r;
-            r = line_slot == 3'd0 ? l : 4 + l;
-            lane_chroma[l] <= 1'b0;
-            lane_on[l] <= vertical_grade.luma_on[r / 4];
-            lane_alpha[l] <= vertical_grade.limits.alpha_y;
-            lane_beta[l] <= vertical_grade.limits.beta_y;
-            for (int c = 0; c < 4; c++) begin
-              lane_line[l][c] <= left_recon[r][c];
-              lane_line[l][4 + c] <= unit_luma[r][c];
-            end
+  clock_gate u_lane_gate (
+    .clk(clk),
+    .en(lining),
+    .test_en(scan_en),
+    .gclk(lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    for (int l = 0; l < 4; l++) begin
+      lane_line[l] <= '0;
+      case (line_slot)
+        3'd0, 3'd3: begin
+          int r;
+          r = line_slot == 3'd0 ? l : 4 + l;
+          lane_chroma[l] <= 1'b0;
+          lane_on[l] <= vertical_grade.luma_on[r / 4];
+          lane_alpha[l] <= vertical_grade.limits.alpha_y;
+          lane_beta[l] <= vertical_grade.limits.beta_y;
+          for (int c = 0; c < 4; c++) begin
+            lane_line[l][c] <= left_recon[r][c];
+            lane_line[l][4 + c] <= unit_luma[r][c];
           end
-          3'd1, 3'd2: begin
-            int comp;
-            comp = line_slot == 3'd1 ? 0 : 1;
-            lane_chroma[l] <= 1'b1;
-            lane_on[l] <= vertical_grade.chroma_on[l / 2];
-            lane_alpha[l] <= alpha_of(vertical_grade.limits, comp + 1);
-            lane_beta[l] <= beta_of(vertical_grade.limits, comp + 1);
-            for (int c = 0; c < 3; c++) begin
-              lane_line[l][1 + c] <= left_recon_chroma[comp][l][c];
-              lane_line[l][4 + c] <= unit_chroma[comp][l][c];
-            end
+        end
+        3'd1, 3'd2: begin
+          int comp;
+          comp = line_slot == 3'd1 ? 0 : 1;
+          lane_chroma[l] <= 1'b1;
+          lane_on[l] <= vertical_grade.chroma_on[l / 2];
+          lane_alpha[l] <= alpha_of(vertical_grade.limits, comp + 1);
+          lane_beta[l] <= beta_of(vertical_grade.limits, comp + 1);
+          for (int c = 0; c < 3; c++) begin
+            lane_line[l][1 + c] <= left_recon_chroma[comp][l][c];
+            lane_line[l][4 + c] <= unit_chroma[comp][l][c];
           end
-          3'd4, 3'd5: begin
-            int c;
-            c = line_slot == 3'd4 ? l : 4 + l;
-            lane_chroma[l] <= 1'b0;
-            if (line_slot == 3'd4) begin
-              lane_on[l] <= left_grade.luma_on;
-              lane_alpha[l] <= left_grade.limits.alpha_y;
-              lane_beta[l] <= left_grade.limits.beta_y;
-            end else begin
-              lane_on[l] <= horizontal_grade.luma_on[0];
-              lane_alpha[l] <= horizontal_grade.limits.alpha_y;
-              lane_beta[l] <= horizontal_grade.limits.beta_y;
-            end
-            for (int r = 0; r < 4; r++) begin
-              lane_line[l][r] <= above_h[r][c];
-              lane_line[l][4 + r] <= vertical_out[r][c];
-            end
+        end
+        3'd4, 3'd5: begin
+          int c;
+          c = line_slot == 3'd4 ? l : 4 + l;
+          lane_chroma[l] <= 1'b0;
+          if (line_slot == 3'd4) begin
+            lane_on[l] <= left_grade.luma_on;
+            lane_alpha[l] <= left_grade.limits.alpha_y;
+            lane_beta[l] <= left_grade.limits.beta_y;
+          end else begin
+            lane_on[l] <= horizontal_grade.luma_on[0];
+            lane_alpha[l] <= horizontal_grade.limits.alpha_y;
+            lane_beta[l] <= horizontal_grade.limits.beta_y;
           end
-          default: begin
-            int comp;
-            comp = line_slot == 3'd6 ? 0 : 1;
-            lane_chroma[l] <= 1'b1;
-            if (l < 2) begin
-              lane_on[l] <= left_grade.chroma_on;
-              lane_alpha[l] <= alpha_of(left_grade.limits, comp + 1);
-              lane_beta[l] <= beta_of(left_grade.limits, comp + 1);
-            end else begin
-              lane_on[l] <= horizontal_grade.chroma_on[0];
-              lane_alpha[l] <= alpha_of(horizontal_grade.limits, comp + 1);
-              lane_beta[l] <= beta_of(horizontal_grade.limits, comp + 1);
-            end
-            for (int r = 0; r < 3; r++) begin
-              lane_line[l][1 + r] <= above_h_chroma[comp][r][l];
-              lane_line[l][4 + r] <= vertical_out_chroma[comp][r][l];
-            end
+          for (int r = 0; r < 4; r++) begin
+            lane_line[l][r] <= above_h[r][c];
+            lane_line[l][4 + r] <= vertical_out[r][c];
           end
-        endcase
-      end
+        end
+        default: begin
+          int comp;
+          comp = line_slot == 3'd6 ? 0 : 1;
+          lane_chroma[l] <= 1'b1;
+          if (l < 2) begin
+            lane_on[l] <= left_grade.chroma_on;
+            lane_alpha[l] <= alpha_of(left_grade.limits, comp + 1);
+            lane_beta[l] <= beta_of(left_grade.limits, comp + 1);
+          end else begin
+            lane_on[l] <= horizontal_grade.chroma_on[0];
+            lane_alpha[l] <= alpha_of(horizontal_grade.limits, comp + 1);
+            lane_beta[l] <= beta_of(horizontal_grade.limits, comp + 1);
+          end
+          for (int r = 0; r < 3; r++) begin
+            lane_line[l][1 + r] <= above_h_chroma[comp][r][l];
+            lane_line[l][4 + r] <= vertical_out_chroma[comp][r][l];
+          end
+        end
+      endcase
     end
   end
 
@@ -789,24 +999,48 @@ module ilf_deblock import ilf_pkg::*; (
     .line_out(lane_out)
   );
 
-  always_ff @(posedge clk) begin
-    if (resulting) begin
-      for (int l = 0; l < 4; l++) begin
-        case (result_slot)
-          3'd0: vertical_out[l] <= lane_out[l];
-          3'd3: vertical_out[4 + l] <= lane_out[l];
-          3'd1: vertical_out_chroma[0][l] <= lane_out[l][5:2];
-          3'd2: vertical_out_chroma[1][l] <= lane_out[l][5:2];
-          3'd4, 3'd5: begin
-            for (int r = 0; r < 8; r++)
-              horizontal_out[r][4 * 32'(result_slot[0]) + l] <= lane_out[l][r];
-          end
-          default: begin
-            for (int r = 0; r < 4; r++)
-              horizontal_out_chroma[result_slot[0]][r][l] <= lane_out[l][2 + r];
-          end
-        endcase
-      end
+  // Lane results
+  for (genvar slot = 0; slot < 8; slot++) begin : g_result
+    assign result_load[slot] = resulting && result_slot == 3'(slot);
+
+    clock_gate u_result_gate (
+      .clk(clk),
+      .en(result_load[slot]),
+      .test_en(scan_en),
+      .gclk(result_clk[slot])
+    );
+  end
+
+  always_ff @(posedge result_clk[0]) begin
+    for (int l = 0; l < 4; l++)
+      vertical_out[l] <= lane_out[l];
+  end
+
+  always_ff @(posedge result_clk[3]) begin
+    for (int l = 0; l < 4; l++)
+      vertical_out[4 + l] <= lane_out[l];
+  end
+
+  for (genvar comp = 0; comp < 2; comp++) begin : g_vertical_chroma
+    always_ff @(posedge result_clk[1 + comp]) begin
+      for (int l = 0; l < 4; l++)
+        vertical_out_chroma[comp][l] <= lane_out[l][5:2];
+    end
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_horizontal
+    always_ff @(posedge result_clk[4 + half]) begin
+      for (int l = 0; l < 4; l++)
+        for (int r = 0; r < 8; r++)
+          horizontal_out[r][4 * half + l] <= lane_out[l][r];
+    end
+  end
+
+  for (genvar comp = 0; comp < 2; comp++) begin : g_horizontal_chroma
+    always_ff @(posedge result_clk[6 + comp]) begin
+      for (int l = 0; l < 4; l++)
+        for (int r = 0; r < 4; r++)
+          horizontal_out_chroma[comp][r][l] <= lane_out[l][2 + r];
     end
   end
 
@@ -867,25 +1101,31 @@ module ilf_deblock import ilf_pkg::*; (
   // Signs are taken one cycle before the writes, off the paths into the write registers.
   logic [7:0][1:0] luma_entry_sign;
   logic [1:0][3:0][1:0] chroma_entry_sign;
+  logic sign_clk;                                  // also the column-store signs
 
-  always_ff @(posedge clk) begin
-    if (at_signs) begin
-      for (int j = 0; j < 8; j++) begin
-        logic [3:0] direction;
-        direction = j == 0 && from_store ? prev_below_direction : below_direction[0];
-        // Column 123 of the previous CTU: its upper-left neighbour was only seen there.
-        if (j == 0 && from_store && (direction[1] || direction[2]))
-          luma_entry_sign[j] <= carry_sign;
-        else
-          luma_entry_sign[j] <= upper_sign(direction, window[9][j + 1], window[8][j], window[8][j + 1],
-                                           window[8][j + 2]);
-      end
-      for (int comp = 0; comp < 2; comp++)
-        for (int j = 0; j < 4; j++)
-          chroma_entry_sign[comp][j] <= upper_sign(below_direction[1 + comp], window_chroma[comp][5][j + 1],
-                                                   window_chroma[comp][4][j], window_chroma[comp][4][j + 1],
-                                                   window_chroma[comp][4][j + 2]);
+  clock_gate u_sign_gate (
+    .clk(clk),
+    .en(at_signs),
+    .test_en(scan_en),
+    .gclk(sign_clk)
+  );
+
+  always_ff @(posedge sign_clk) begin
+    for (int j = 0; j < 8; j++) begin
+      logic [3:0] direction;
+      direction = j == 0 && from_store ? prev_below_direction : below_direction[0];
+      // Column 123 of the previous CTU: its upper-left neighbour was only seen there.
+      if (j == 0 && from_store && (direction[1] || direction[2]))
+        luma_entry_sign[j] <= carry_sign;
+      else
+        luma_entry_sign[j] <= upper_sign(direction, window[9][j + 1], window[8][j], window[8][j + 1],
+                                         window[8][j + 2]);
     end
+    for (int comp = 0; comp < 2; comp++)
+      for (int j = 0; j < 4; j++)
+        chroma_entry_sign[comp][j] <= upper_sign(below_direction[1 + comp], window_chroma[comp][5][j + 1],
+                                                 window_chroma[comp][4][j], window_chroma[comp][4][j + 1],
+                                                 window_chroma[comp][4][j + 2]);
   end
 
   always_comb begin
@@ -920,21 +1160,39 @@ module ilf_deblock import ilf_pkg::*; (
 
   // The last unit row of the previous CTU has written its line-buffer word again by the time the first
   // unit column of the next CTU reads it, so column 59 is kept from the first unit row.
-  always_ff @(posedge clk) begin
-    if (hand && to_store && lbuf_read) begin
-      for (int comp = 0; comp < 2; comp++)
-        corner_chroma[comp] <= lbuf_chroma[comp][5][29:20];
-    end
+  logic corner_load;
+  logic corner_clk;
+  logic carry_load;
+  logic carry_clk;
+
+  assign corner_load = hand && to_store && lbuf_read;
+  assign carry_load = hand && to_store && lbuf_write;
+
+  clock_gate u_corner_gate (
+    .clk(clk),
+    .en(corner_load),
+    .test_en(scan_en),
+    .gclk(corner_clk)
+  );
+
+  clock_gate u_carry_gate (
+    .clk(clk),
+    .en(carry_load),
+    .test_en(scan_en),
+    .gclk(carry_clk)
+  );
+
+  always_ff @(posedge corner_clk) begin
+    for (int comp = 0; comp < 2; comp++)
+      corner_chroma[comp] <= lbuf_chroma[comp][5][29:20];
   end
 
-  always_ff @(posedge clk) begin
-    if (hand && to_store && lbuf_write) begin
-      carry_sign <= upper_sign({1'b0, below_direction[0][2:0]},
-                               window[9][9], window[8][8], window[8][9], window[8][9]);
-      for (int comp = 0; comp < 2; comp++)
-        for (int r = 0; r < 2; r++)
-          carry_chroma[comp][r] <= vertical_out_chroma[comp][2 + r][3:2];
-    end
+  always_ff @(posedge carry_clk) begin
+    carry_sign <= upper_sign({1'b0, below_direction[0][2:0]},
+                             window[9][9], window[8][8], window[8][9], window[8][9]);
+    for (int comp = 0; comp < 2; comp++)
+      for (int r = 0; r < 2; r++)
+        carry_chroma[comp][r] <= vertical_out_chroma[comp][2 + r][3:2];
   end
 
   // COLUMN STORES
@@ -944,17 +1202,17 @@ module ilf_deblock import ilf_pkg::*; (
   logic write_comp;
   logic [61:0] luma_store_data;
   logic [59:0] chroma_store_data;
+  logic [5:0] overflow_load;                   // one per write_index
+  logic [5:0] overflow_clk;
 
   assign csl_wdata = {2'b00, luma_store_data};
   assign csc_wdata = {4'b0000, chroma_store_data};
 
-  always_ff @(posedge clk) begin
-    if (at_signs) begin
-      for (int i = 0; i < 8; i++)
-        store_sign[i] <= ({2{own_direction[0]}} & sao_sign(window[1 + i][9], window[1 + i][8]))
-                       | ({2{own_direction[2]}} & sao_sign(window[1 + i][9], window[i][8]))
-                       | ({2{own_direction[3]}} & sao_sign(window[1 + i][9], window[2 + i][8]));
-    end
+  always_ff @(posedge sign_clk) begin
+    for (int i = 0; i < 8; i++)
+      store_sign[i] <= ({2{own_direction[0]}} & sao_sign(window[1 + i][9], window[1 + i][8]))
+                     | ({2{own_direction[2]}} & sao_sign(window[1 + i][9], window[i][8]))
+                     | ({2{own_direction[3]}} & sao_sign(window[1 + i][9], window[2 + i][8]));
   end
 
   always_comb begin
@@ -989,12 +1247,31 @@ module ilf_deblock import ilf_pkg::*; (
     end
     luma_store_data <= luma_word;
     chroma_store_data <= chroma_word;
+  end
 
-    if (active && to_store && overflow && store_writing) begin
-      if (!write_index[2])
-        luma_overflow[write_index[1:0]] <= {luma_word[59:50], luma_word[61:60]};
-      if (!write_index[1])
-        chroma_overflow[write_comp][write_index[0]] <= chroma_word[59:30];
+  // Overflow words
+  // Write k of a bottom flush row loads luma word k for k < 4 and chroma word k mod 4 of component
+  // k / 4 for k mod 4 < 2. Writes 6 and 7 load nothing.
+  for (genvar k = 0; k < 6; k++) begin : g_overflow
+    assign overflow_load[k] = active && to_store && overflow && store_writing && write_index == 3'(k);
+
+    clock_gate u_overflow_gate (
+      .clk(clk),
+      .en(overflow_load[k]),
+      .test_en(scan_en),
+      .gclk(overflow_clk[k])
+    );
+
+    if (k < 4) begin : g_luma
+      always_ff @(posedge overflow_clk[k]) begin
+        luma_overflow[k] <= {luma_word[59:50], luma_word[61:60]};
+      end
+    end
+
+    if (k % 4 < 2) begin : g_chroma
+      always_ff @(posedge overflow_clk[k]) begin
+        chroma_overflow[k / 4][k % 2] <= chroma_word[59:30];
+      end
     end
   end
 

@@ -22,11 +22,34 @@ module ilf_fifo #(
 
   // STORAGE
   logic [WIDTH-1:0]      entries [DEPTH];
+  logic [DEPTH-1:0]      entry_load;
   logic [POINTER_BITS:0] count;
 
-  always_ff @(posedge clk) begin
-    if (push)
-      entries[write_ptr] <= push_data;
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic [WIDTH-1:0] entry;
+
+    assign entry_load[index] = push && write_ptr == POINTER_BITS'(index);
+    assign entries[index] = entry;
+
+    if (WIDTH >= 8) begin : g_gated
+      logic entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk     (clk),
+        .en      (entry_load[index]),
+        .test_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= push_data;
+      end
+    end else begin : g_held
+      always_ff @(posedge clk) begin
+        if (entry_load[index])
+          entry <= push_data;
+      end
+    end
   end
 
   assign valid = count != '0;

@@ -70,6 +70,11 @@ module ilf_linebuf import ilf_pkg::*; (
   logic [1:0] offset;
   logic [8:0] base_address;
   logic [3:0] base_macro;
+  logic start_clk;
+  logic read_position_load;
+  logic read_position_clk;
+  logic write_position_load;
+  logic write_position_clk;
 
   always_comb begin
     if (ux == 10'd0)
@@ -80,15 +85,41 @@ module ilf_linebuf import ilf_pkg::*; (
       start_position = read_position;
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      ux_1 <= ux;
-      position <= start_position;
-      if (start_read)
-        read_position <= next_position(start_position);
-      if (start_write)
-        write_position <= next_position(start_position);
-    end
+  assign read_position_load = start && start_read;
+  assign write_position_load = start && start_write;
+
+  clock_gate u_start_gate (
+    .clk(clk),
+    .en(start),
+    .test_en(scan_en),
+    .gclk(start_clk)
+  );
+
+  clock_gate u_read_position_gate (
+    .clk(clk),
+    .en(read_position_load),
+    .test_en(scan_en),
+    .gclk(read_position_clk)
+  );
+
+  clock_gate u_write_position_gate (
+    .clk(clk),
+    .en(write_position_load),
+    .test_en(scan_en),
+    .gclk(write_position_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    ux_1 <= ux;
+    position <= start_position;
+  end
+
+  always_ff @(posedge read_position_clk) begin
+    read_position <= next_position(start_position);
+  end
+
+  always_ff @(posedge write_position_clk) begin
+    write_position <= next_position(start_position);
   end
 
   assign first_word = position.word;
@@ -137,6 +168,8 @@ module ilf_linebuf import ilf_pkg::*; (
   // LUMA PORTS
   logic [3:0][3:0] slot_macro;
   logic [125:0] luma_wdata;
+  logic held_load;
+  logic held_clk;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -161,8 +194,19 @@ module ilf_linebuf import ilf_pkg::*; (
       lbl_addr[m] <= macro_address[m];
     end
     luma_wdata <= write_word;
-    if (write && write_slot == 2'd2)
-      held <= offset == 2'd0 ? entry[7:6] : entry[10:9];
+  end
+
+  assign held_load = write && write_slot == 2'd2;
+
+  clock_gate u_held_gate (
+    .clk(clk),
+    .en(held_load),
+    .test_en(scan_en),
+    .gclk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= offset == 2'd0 ? entry[7:6] : entry[10:9];
   end
 
   always_comb begin
@@ -179,6 +223,7 @@ module ilf_linebuf import ilf_pkg::*; (
   logic [3:0][125:0] luma_slot;            // input register of the horizontal pass
   logic read_4;
   logic read_5;
+  logic read_clk;                          // capture of the luma and chroma read data
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -195,11 +240,21 @@ module ilf_linebuf import ilf_pkg::*; (
     select_5 <= select_4;
     offset_4 <= offset;
     offset_5 <= offset_4;
-    if (read_5) begin
-      offset_6 <= offset_5;
-      for (int s = 0; s < 4; s++)
-        luma_slot[s] <= lbl_rdata[select_5[s]][125:0];
-    end
+  end
+
+  // Nothing is added to the read data path into luma_slot and chroma_column, because the read must
+  // close in one cycle. Only the clock of these registers is gated.
+  clock_gate u_read_gate (
+    .clk(clk),
+    .en(read_5),
+    .test_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    offset_6 <= offset_5;
+    for (int s = 0; s < 4; s++)
+      luma_slot[s] <= lbl_rdata[select_5[s]][125:0];
   end
 
   always_comb begin
@@ -286,13 +341,11 @@ module ilf_linebuf import ilf_pkg::*; (
       lbc_wdata[m] = chroma_wdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_5) begin
-      for (int s = 0; s < 4; s++) begin
-        for (int comp = 0; comp < 2; comp++) begin
-          chroma_column[comp][2 * s] <= lbc_rdata[chroma_select_5[s]][64 * comp +: 32];
-          chroma_column[comp][2 * s + 1] <= lbc_rdata[chroma_select_5[s]][64 * comp + 32 +: 32];
-        end
+  always_ff @(posedge read_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      for (int comp = 0; comp < 2; comp++) begin
+        chroma_column[comp][2 * s] <= lbc_rdata[chroma_select_5[s]][64 * comp +: 32];
+        chroma_column[comp][2 * s + 1] <= lbc_rdata[chroma_select_5[s]][64 * comp + 32 +: 32];
       end
     end
   end

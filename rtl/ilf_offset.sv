@@ -102,25 +102,36 @@ module ilf_offset import ilf_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hand_valid && hand_ready) begin
-      win <= window;
-      win_chroma <= window_chroma;
-      tsign <= top_sign;
-      lsign <= left_sign;
-      tsign_chroma <= top_sign_chroma;
-      tsign_on <= top_signs_on;
-      lsign_on <= left_signs_on;
-      below_on <= below_row_chroma;
-      ux <= hand_ux;
-      uy <= hand_uy;
-      flush_right <= hand_flush_right;
-      flush_bottom <= hand_flush_bottom;
-      last <= hand_last;
-      own <= hand_own;
-      below <= hand_below;
-      prev_own_y <= hand_prev_own_y;
-    end
+  // Window capture
+  logic window_load;
+  logic window_clk;
+
+  assign window_load = hand_valid && hand_ready;
+
+  clock_gate u_window_gate (
+    .clk     (clk),
+    .en      (window_load),
+    .test_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    win <= window;
+    win_chroma <= window_chroma;
+    tsign <= top_sign;
+    lsign <= left_sign;
+    tsign_chroma <= top_sign_chroma;
+    tsign_on <= top_signs_on;
+    lsign_on <= left_signs_on;
+    below_on <= below_row_chroma;
+    ux <= hand_ux;
+    uy <= hand_uy;
+    flush_right <= hand_flush_right;
+    flush_bottom <= hand_flush_bottom;
+    last <= hand_last;
+    own <= hand_own;
+    below <= hand_below;
+    prev_own_y <= hand_prev_own_y;
   end
 
   // STAGE 1: STRIP OF THREE ROWS
@@ -303,14 +314,31 @@ module ilf_offset import ilf_pkg::*; (
   );
 
   // BEATS
-  sample_t [2:0][3:0] cell_rows;
+  sample_t [3:0] cell_rows [3];
   sample_t [3:0][3:0] cell_full;
   sample_t [3:0][3:0] beat;
   logic push;
 
-  always_ff @(posedge clk) begin
-    if (valid_4 && !control_4.push)
-      cell_rows[control_4.row] <= sao_q;
+  // One bank per held row
+  for (genvar r = 0; r < 3; r++) begin : g_cell_row
+    sample_t [3:0] samples;
+    logic row_load;
+    logic row_clk;
+
+    assign row_load = valid_4 && !control_4.push && control_4.row == 2'(r);
+
+    clock_gate u_row_gate (
+      .clk     (clk),
+      .en      (row_load),
+      .test_en (scan_en),
+      .gclk    (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      samples <= sao_q;
+    end
+
+    assign cell_rows[r] = samples;
   end
 
   always_comb begin
@@ -331,7 +359,7 @@ module ilf_offset import ilf_pkg::*; (
   end
 
   // BEAT QUEUE
-  logic [DEPTH-1:0][188:0] queue;
+  logic [188:0] queue [DEPTH];
   logic [1:0] head;
   logic [1:0] tail;
   logic [2:0] count;
@@ -340,9 +368,26 @@ module ilf_offset import ilf_pkg::*; (
   assign out_valid = count != 3'd0;
   assign {out_last, out_tag, out_data} = queue[head];
 
-  always_ff @(posedge clk) begin
-    if (push)
-      queue[tail] <= {control_4.last, control_4.tag, beat};
+  // One bank per entry
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [188:0] entry;
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push && tail == 2'(e);
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (entry_load),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {control_4.last, control_4.tag, beat};
+    end
+
+    assign queue[e] = entry;
   end
 
   always_ff @(posedge clk) begin

@@ -56,8 +56,10 @@ module ilf_output (
 
   // OUTPUT REGISTERS
   // fsw_ready is used unregistered as the load enable, so the beat on the link
-  // is replaced in exactly the cycle it is taken.
+  // is replaced in exactly the cycle it is taken. It also reaches the beat gate's
+  // enable, whose budget is the port's input delay margin less the gate setup.
   logic fsw_last;
+  logic beat_clk;
 
   assign load = ~fsw_valid | fsw_ready;
   assign pop = load & buffered & ~hold;
@@ -69,9 +71,15 @@ module ilf_output (
       fsw_valid <= buffered & ~hold;
   end
 
-  always_ff @(posedge clk) begin
-    if (pop)
-      {fsw_last, fsw_tag, fsw_data} <= beat;
+  clock_gate u_beat_gate (
+    .clk     (clk),
+    .en      (pop),
+    .test_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    {fsw_last, fsw_tag, fsw_data} <= beat;
   end
 
   assign stall_out = fsw_valid & ~fsw_ready;

@@ -148,41 +148,88 @@ module ilf_regs (
   logic [12:0] height_in;
   logic        size_ok;
   logic        size_write;
+  logic        size_load;
+  logic        cfg_write;
+  logic        chroma_write;
+  logic        size_clk;
+  logic        cfg_clk;
+  logic        chroma_clk;
+  logic        settings_clk;
 
   assign width_in = wdata_port[12:0];
   assign height_in = wdata_port[28:16];
   assign size_ok = width_in[2:0] == 3'd0 && width_in != 13'd0 && width_in <= MAX_WIDTH
                 && height_in[2:0] == 3'd0 && height_in != 13'd0 && height_in <= MAX_HEIGHT;
   assign size_write = write && hit[HIT_PIC_SIZE];
+  assign size_load = size_write && size_ok;
+  assign cfg_write = write && hit[HIT_PIC_CFG];
+  assign chroma_write = write && hit[HIT_PIC_CHROMA];
 
-  always_ff @(posedge clk) begin
+  // The reset is in the enable of each gate in this unit, because a synchronous
+  // reset needs a clock edge.
+  clock_gate u_size_gate (
+    .clk     (clk),
+    .en      (size_load | rst),
+    .test_en (scan_en),
+    .gclk    (size_clk)
+  );
+
+  always_ff @(posedge size_clk) begin
     if (rst) begin
       width_staged <= MAX_WIDTH;
       height_staged <= MAX_HEIGHT;
-      bit8_staged <= 1'b0;
-      alpha_staged <= '0;
-      beta_staged <= '0;
-      cb_staged <= '0;
-      cr_staged <= '0;
     end else begin
-      if (size_write && size_ok) begin
-        width_staged <= width_in;
-        height_staged <= height_in;
-      end
-      if (write && hit[HIT_PIC_CFG]) begin
-        bit8_staged <= wdata_port[0];
-        alpha_staged <= wdata_port[12:8];
-        beta_staged <= wdata_port[20:16];
-      end
-      if (write && hit[HIT_PIC_CHROMA]) begin
-        cb_staged <= wdata_port[5:0];
-        cr_staged <= wdata_port[13:8];
-      end
+      width_staged <= width_in;
+      height_staged <= height_in;
     end
   end
 
+  clock_gate u_cfg_gate (
+    .clk     (clk),
+    .en      (cfg_write | rst),
+    .test_en (scan_en),
+    .gclk    (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    if (rst) begin
+      bit8_staged <= 1'b0;
+      alpha_staged <= '0;
+      beta_staged <= '0;
+    end else begin
+      bit8_staged <= wdata_port[0];
+      alpha_staged <= wdata_port[12:8];
+      beta_staged <= wdata_port[20:16];
+    end
+  end
+
+  clock_gate u_chroma_gate (
+    .clk     (clk),
+    .en      (chroma_write | rst),
+    .test_en (scan_en),
+    .gclk    (chroma_clk)
+  );
+
+  always_ff @(posedge chroma_clk) begin
+    if (rst) begin
+      cb_staged <= '0;
+      cr_staged <= '0;
+    end else begin
+      cb_staged <= wdata_port[5:0];
+      cr_staged <= wdata_port[13:8];
+    end
+  end
+
+  // ACTIVE SETTINGS
   // A write in the cfg_load cycle lands in the staged copy and waits for the next load.
-  always_ff @(posedge clk) begin
+  clock_gate u_settings_gate (
+    .clk     (clk),
+    .en      (cfg_load | rst),
+    .test_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (rst) begin
       pic_width <= MAX_WIDTH;
       pic_height <= MAX_HEIGHT;
@@ -191,7 +238,7 @@ module ilf_regs (
       beta_offset <= '0;
       cb_delta <= '0;
       cr_delta <= '0;
-    end else if (cfg_load) begin
+    end else begin
       pic_width <= width_staged;
       pic_height <= height_staged;
       bit8 <= bit8_staged;
@@ -261,25 +308,72 @@ module ilf_regs (
   logic [31:0] stalls_in;
   logic [31:0] stalls_out;
   logic [31:0] stalls_order;
+  logic        units_clk;
+  logic        stalls_in_clk;
+  logic        stalls_out_clk;
+  logic        stalls_order_clk;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       count_event <= '0;
-      units <= '0;
-      stalls_in <= '0;
-      stalls_out <= '0;
-      stalls_order <= '0;
-    end else begin
+    else
       count_event <= {stall_order, stall_out, stall_in, unit_taken};
-      if (count_event[0])
-        units <= units + 32'd1;
-      if (count_event[1])
-        stalls_in <= stalls_in + 32'd1;
-      if (count_event[2])
-        stalls_out <= stalls_out + 32'd1;
-      if (count_event[3])
-        stalls_order <= stalls_order + 32'd1;
-    end
+  end
+
+  clock_gate u_units_gate (
+    .clk     (clk),
+    .en      (count_event[0] | rst),
+    .test_en (scan_en),
+    .gclk    (units_clk)
+  );
+
+  always_ff @(posedge units_clk) begin
+    if (rst)
+      units <= '0;
+    else
+      units <= units + 32'd1;
+  end
+
+  clock_gate u_stalls_in_gate (
+    .clk     (clk),
+    .en      (count_event[1] | rst),
+    .test_en (scan_en),
+    .gclk    (stalls_in_clk)
+  );
+
+  always_ff @(posedge stalls_in_clk) begin
+    if (rst)
+      stalls_in <= '0;
+    else
+      stalls_in <= stalls_in + 32'd1;
+  end
+
+  clock_gate u_stalls_out_gate (
+    .clk     (clk),
+    .en      (count_event[2] | rst),
+    .test_en (scan_en),
+    .gclk    (stalls_out_clk)
+  );
+
+  always_ff @(posedge stalls_out_clk) begin
+    if (rst)
+      stalls_out <= '0;
+    else
+      stalls_out <= stalls_out + 32'd1;
+  end
+
+  clock_gate u_stalls_order_gate (
+    .clk     (clk),
+    .en      (count_event[3] | rst),
+    .test_en (scan_en),
+    .gclk    (stalls_order_clk)
+  );
+
+  always_ff @(posedge stalls_order_clk) begin
+    if (rst)
+      stalls_order <= '0;
+    else
+      stalls_order <= stalls_order + 32'd1;
   end
 
   // READ MUX

@@ -97,15 +97,44 @@ module ilf_sequencer import ilf_pkg::*; (
 
   assign smp_ready = !unit_busy && beats != 3'd6;
 
-  always_ff @(posedge clk) begin
-    if (smp_valid && smp_ready) begin
-      for (int i = 0; i < 16; i++) begin
-        if (beats < 3'd4)
-          unit_luma[4 * beats[1] + i / 4][4 * beats[0] + i % 4] <= smp_data[10 * i +: 10];
-        else
-          unit_chroma[beats[0]][i / 4][i % 4] <= smp_data[10 * i +: 10];
-      end
+  // One bank per beat: four luma quarters, then the Cb and Cr blocks
+  sample_t [3:0][3:0] beat_samples [6];   // [beat][row][column]
+  logic sample_take;
+
+  assign sample_take = smp_valid && smp_ready;
+
+  for (genvar b = 0; b < 6; b++) begin : g_beat
+    sample_t [3:0][3:0] samples;
+    logic beat_load;
+    logic beat_clk;
+
+    if (b < 4) begin : g_luma
+      assign beat_load = sample_take && beats == 3'(b);
+    end else begin : g_chroma
+      assign beat_load = sample_take && beats[2] && beats[0] == 1'(b % 2);
     end
+
+    clock_gate u_beat_gate (
+      .clk     (clk),
+      .en      (beat_load),
+      .test_en (scan_en),
+      .gclk    (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      samples <= smp_data;
+    end
+
+    assign beat_samples[b] = samples;
+  end
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      for (int c = 0; c < 8; c++)
+        unit_luma[r][c] = beat_samples[2 * (r / 4) + c / 4][r % 4][c % 4];
+    end
+    unit_chroma[0] = beat_samples[4];
+    unit_chroma[1] = beat_samples[5];
   end
 
   // STEP SELECTION
@@ -197,9 +226,20 @@ module ilf_sequencer import ilf_pkg::*; (
   end
 
   // A beat of another kind where a record is due is dropped, so the record slot stays empty.
-  always_ff @(posedge clk) begin
-    if (state == STEPS && side_take && side_kind == SIDE_RECORD)
-      record <= record_t'(side_payload);
+  logic record_load;
+  logic record_clk;
+
+  assign record_load = state == STEPS && side_take && side_kind == SIDE_RECORD;
+
+  clock_gate u_record_gate (
+    .clk     (clk),
+    .en      (record_load),
+    .test_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record <= record_t'(side_payload);
   end
 
   // POSITION
@@ -211,17 +251,30 @@ module ilf_sequencer import ilf_pkg::*; (
     next_units_down = 10'(side_cfg.height >> 3);
   end
 
+  // Picture settings
+  logic picture_load;
+  logic picture_clk;
+
+  assign picture_load = first_header;
+
+  clock_gate u_picture_gate (
+    .clk     (clk),
+    .en      (picture_load),
+    .test_en (scan_en),
+    .gclk    (picture_clk)
+  );
+
+  always_ff @(posedge picture_clk) begin
+    cfg <= side_cfg;
+    units_across <= next_units_across;
+    units_down <= next_units_down;
+    last_column <= 6'((next_units_across - 10'd1) >> 4);
+    last_row <= 6'((next_units_down - 10'd1) >> 4);
+  end
+
+  // Step within the CTU
   always_ff @(posedge clk) begin
     if (first_header) begin
-      cfg <= side_cfg;
-      units_across <= next_units_across;
-      units_down <= next_units_down;
-      last_column <= 6'((next_units_across - 10'd1) >> 4);
-      last_row <= 6'((next_units_down - 10'd1) >> 4);
-      ctu_column <= 6'd0;
-      ctu_row <= 6'd0;
-      ctu_units_across <= units_in(next_units_across, 6'd0);
-      ctu_units_down <= units_in(next_units_down, 6'd0);
       lx <= 5'd0;
       ly <= 5'd0;
     end else if (step_take) begin
@@ -229,21 +282,60 @@ module ilf_sequencer import ilf_pkg::*; (
         lx <= lx + 5'd1;
       end else begin
         lx <= 5'd0;
-        if (ly != ly_end) begin
+        if (ly != ly_end)
           ly <= ly + 5'd1;
-        end else begin
+        else
           ly <= 5'd0;
-          if (!at_last_column) begin
-            ctu_column <= ctu_column + 6'd1;
-            ctu_units_across <= units_in(units_across, ctu_column + 6'd1);
-          end else begin
-            ctu_column <= 6'd0;
-            ctu_row <= ctu_row + 6'd1;
-            ctu_units_across <= units_in(units_across, 6'd0);
-            ctu_units_down <= units_in(units_down, ctu_row + 6'd1);
-          end
-        end
       end
+    end
+  end
+
+  // CTU column
+  logic column_load;
+  logic column_clk;
+
+  assign column_load = first_header || ctu_done;
+
+  clock_gate u_column_gate (
+    .clk     (clk),
+    .en      (column_load),
+    .test_en (scan_en),
+    .gclk    (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    if (first_header) begin
+      ctu_column <= 6'd0;
+      ctu_units_across <= units_in(next_units_across, 6'd0);
+    end else if (!at_last_column) begin
+      ctu_column <= ctu_column + 6'd1;
+      ctu_units_across <= units_in(units_across, ctu_column + 6'd1);
+    end else begin
+      ctu_column <= 6'd0;
+      ctu_units_across <= units_in(units_across, 6'd0);
+    end
+  end
+
+  // CTU row
+  logic row_load;
+  logic row_clk;
+
+  assign row_load = first_header || (ctu_done && at_last_column);
+
+  clock_gate u_row_gate (
+    .clk     (clk),
+    .en      (row_load),
+    .test_en (scan_en),
+    .gclk    (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (first_header) begin
+      ctu_row <= 6'd0;
+      ctu_units_down <= units_in(next_units_down, 6'd0);
+    end else begin
+      ctu_row <= ctu_row + 6'd1;
+      ctu_units_down <= units_in(units_down, ctu_row + 6'd1);
     end
   end
 
@@ -254,19 +346,35 @@ module ilf_sequencer import ilf_pkg::*; (
   assign own_take = first_header || (state == HEAD_OWN && side_take);
   assign below_take = state == HEAD_BELOW && side_take;
 
-  always_ff @(posedge clk) begin
-    if (own_take) begin
-      step_prev_own_y <= step_own[0];
-      step_prev_below_y <= step_below[0];
-      step_own[0] <= sao_param_t'(side_payload[92:65]);
-      step_own[1] <= sao_param_t'(side_payload[64:37]);
-      step_own[2] <= sao_param_t'(side_payload[36:9]);
-    end
-    if (below_take) begin
-      step_below[0] <= sao_param_t'(side_payload[92:65]);
-      step_below[1] <= sao_param_t'(side_payload[64:37]);
-      step_below[2] <= sao_param_t'(side_payload[36:9]);
-    end
+  logic own_clk;
+  logic below_clk;
+
+  clock_gate u_own_gate (
+    .clk     (clk),
+    .en      (own_take),
+    .test_en (scan_en),
+    .gclk    (own_clk)
+  );
+
+  always_ff @(posedge own_clk) begin
+    step_prev_own_y <= step_own[0];
+    step_prev_below_y <= step_below[0];
+    step_own[0] <= sao_param_t'(side_payload[92:65]);
+    step_own[1] <= sao_param_t'(side_payload[64:37]);
+    step_own[2] <= sao_param_t'(side_payload[36:9]);
+  end
+
+  clock_gate u_below_gate (
+    .clk     (clk),
+    .en      (below_take),
+    .test_en (scan_en),
+    .gclk    (below_clk)
+  );
+
+  always_ff @(posedge below_clk) begin
+    step_below[0] <= sao_param_t'(side_payload[92:65]);
+    step_below[1] <= sao_param_t'(side_payload[64:37]);
+    step_below[2] <= sao_param_t'(side_payload[36:9]);
   end
 
   // STATUS AND COUNTS

@@ -128,8 +128,26 @@ module ilf_side
 
   always_ff @(posedge clk) begin
     copy_slot <= write_ptr;
-    if (copy_pending)
-      settings[copy_slot] <= active;
+  end
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_settings
+    logic     settings_load;
+    logic     settings_clk;
+    pic_cfg_t entry;
+
+    assign settings_load = copy_pending && copy_slot == POINTER_BITS'(index);
+    assign settings[index] = entry;
+
+    clock_gate u_settings_gate (
+      .clk     (clk),
+      .en      (settings_load),
+      .test_en (scan_en),
+      .gclk    (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk) begin
+      entry <= active;
+    end
   end
 
   // CORE SIDE

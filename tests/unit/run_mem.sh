@@ -38,7 +38,7 @@ done
 
 run bist tb_bist $CELLS $MODELS $SRAMS "$ROOT/rtl/clock_gate.sv" "$ROOT/rtl/ilf_bist.sv" "$ROOT/tests/unit/tb_bist.sv"
 
-run regs tb_regs "$ROOT/rtl/ilf_reset.sv" "$ROOT/rtl/ilf_regs.sv" "$ROOT/tests/unit/tb_regs.sv"
+run regs tb_regs "$ROOT/rtl/clock_gate.sv" "$ROOT/tb/cells/ICGx1_ASAP7_75t_R.sv" "$ROOT/rtl/ilf_reset.sv" "$ROOT/rtl/ilf_regs.sv" "$ROOT/tests/unit/tb_regs.sv"
 
 if [ "$failures" -eq 0 ]; then
   echo "PASS unit tests"

@@ -18,7 +18,7 @@ mkdir -p "$build"
 sources="$rtl/ilf_pkg.sv $rtl/ilf_bs.sv $rtl/ilf_edge_luma_lane.sv $rtl/ilf_edge_chroma_lane.sv $rtl/ilf_edge.sv
   $rtl/ilf_sao_lane.sv $rtl/ilf_sao.sv $rtl/ilf_linebuf.sv $rtl/ilf_sequencer.sv $rtl/ilf_deblock.sv
   $rtl/ilf_offset.sv $rtl/ilf_window.sv $rtl/sram_collar.sv $rtl/sram_256x128.sv $rtl/sram_256x64.sv
-  $rtl/sram_128x64.sv $repo/tb/models/bist_fault_pkg.sv $repo/tb/models/sram_behavior.sv
+  $rtl/sram_128x64.sv $rtl/clock_gate.sv $repo/tb/cells/ICGx1_ASAP7_75t_R.sv $repo/tb/models/bist_fault_pkg.sv $repo/tb/models/sram_behavior.sv
   $repo/tb/models/fakeram_256x128.sv $repo/tb/models/fakeram_256x64.sv $repo/tb/models/fakeram7_128x64.sv
   $here/tb_core.sv"
 

@@ -31,9 +31,10 @@ run_bench() {
 }
 
 echo "seed $seed"
-run_bench tb_input "$rtl/ilf_fifo.sv" "$rtl/ilf_input.sv" "$here/tb_input.sv"
-run_bench tb_side "$rtl/ilf_pkg.sv" "$rtl/ilf_fifo.sv" "$rtl/ilf_side.sv" "$here/tb_side.sv"
-run_bench tb_output "$rtl/ilf_fifo.sv" "$rtl/ilf_output.sv" "$here/tb_output.sv"
+gate="$rtl/clock_gate.sv $repo/tb/cells/ICGx1_ASAP7_75t_R.sv"
+run_bench tb_input $gate "$rtl/ilf_fifo.sv" "$rtl/ilf_input.sv" "$here/tb_input.sv"
+run_bench tb_side $gate "$rtl/ilf_pkg.sv" "$rtl/ilf_fifo.sv" "$rtl/ilf_side.sv" "$here/tb_side.sv"
+run_bench tb_output $gate "$rtl/ilf_fifo.sv" "$rtl/ilf_output.sv" "$here/tb_output.sv"
 run_bench tb_top "$cells" "$repo"/tb/models/*.sv "$rtl/ilf_pkg.sv" "$rtl/clock_gate.sv" \
   "$rtl/ilf_reset.sv" "$rtl/ilf_regs.sv" "$rtl/ilf_bist.sv" "$rtl/sram_collar.sv" "$rtl/sram_256x128.sv" \
   "$rtl/sram_256x64.sv" "$rtl/sram_128x64.sv" "$rtl/ilf_fifo.sv" "$rtl/ilf_input.sv" "$rtl/ilf_side.sv" \
