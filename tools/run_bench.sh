@@ -19,19 +19,8 @@ while [ $# -gt 0 ]; do
 done
 
 # The clock gate is a kit cell, and the kit's own model needs timing checks to drive its delayed
-# inputs. A plain latch model is written outside the sources and only found when nothing else
-# defines the cell.
-cells=build/tb/cells
-mkdir -p "$cells"
-cat > "$cells/ICGx1_ASAP7_75t_R.sv" <<'CELL'
-module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
-  logic enable;
-  always_latch
-    if (!CLK)
-      enable = ENA | SE;
-  assign GCLK = CLK & enable;
-endmodule
-CELL
+# inputs. A plain latch model in tb/cells is found only when nothing else defines the cell.
+cells=tb/cells
 
 main_runs=(
   "+test=workload"
