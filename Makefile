@@ -100,6 +100,17 @@ ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
 tool-versions:
 	@$(TOOL_VERSIONS)
 
+# CLOCK GATES
+# doc/clock_gates.rst is generated from the synthesized netlist and committed. The check fails when
+# the netlist's gates and flops differ from it.
+.PHONY: gate-table
+gate-table: $(FLOW_DIR)/synth.v
+	@mkdir -p build/units
+	@$(PYTHON) scripts/gate_table.py $< --out build/units/clock_gates.rst
+	@if diff -q doc/clock_gates.rst build/units/clock_gates.rst > /dev/null; then \
+	    echo "$@: PASS (doc/clock_gates.rst as generated)"; \
+	else echo "$@: FAIL (doc/clock_gates.rst differs from build/units/clock_gates.rst)"; exit 1; fi
+
 # SIGN-OFF HOOKS
 placed-def: $(FLOW_DIR)/6_detail_place.def
 early: placed-def
@@ -132,12 +143,30 @@ SIGNOFF_CORES ?= 6
 .PHONY: signoff
 signoff: route
 	@status=0; \
-	for check in equiv-final equiv-final-refuses clock-check check-vt check-layout scan-shift scan-patterns \
+	for check in gate-table equiv-synth equiv-synth-refuses equiv-placed equiv-refuses equiv-final \
+	    equiv-final-refuses clock-check clock-check-refuses check-vt check-layout scan-shift scan-patterns \
 	    scan-bankmux scan-bankmux-refuses xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(SIGNOFF) run signoff/bigfork_ilf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for check in power-classes gate-duty; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
+
+# POWER BY CLASS AND GATE DUTY
+# Both read the sign-off command's power check: its instance table, its figures and the workload's
+# activity on the final netlist.
+SIGNOFF_OUT := build/signoff/bigfork_ilf
+.PHONY: power-classes gate-duty
+power-classes: $(FLOW_DIR)/final.v
+	@$(PYTHON) scripts/power_classes.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
+	    --report $(SIGNOFF_OUT)/report.json --netlist $< --json build/power_classes.json > build/power_classes.txt; \
+	    status=$$?; cat build/power_classes.txt; exit $$status
+
+gate-duty: $(FLOW_DIR)/final.v
+	@$(PYTHON) scripts/gate_duty.py --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $< > build/gate_duty.txt; \
+	    status=$$?; cat build/gate_duty.txt; exit $$status
 
 # What CI runs on every landing.
 ci:

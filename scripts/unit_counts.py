@@ -3,6 +3,8 @@
 import re
 import sys
 
+from netlist_graph import Netlist
+
 # UNITS
 # Instance paths below the top, with the plan's name for each. What is not listed counts with its parent.
 UNITS = [
@@ -49,11 +51,40 @@ def read_report(path):
     return modules
 
 
+def unit_of(path):
+    """The plan's unit of an instance path: the longest listed path that holds it."""
+    owner = None
+    for pattern, label in UNITS:
+        for item in (p.strip() for p in pattern.split(",")):
+            if item and re.fullmatch(item.replace(".", r"\.").replace("*", r"\w*") + r"(\..*)?", path):
+                if owner is None or len(item) > len(owner[0]):
+                    owner = (item, label)
+    return owner[1] if owner else "top-level glue"
+
+
+def gated_by_unit(path):
+    """Clock gates and the flops behind them in the flat netlist, by unit of each."""
+    netlist = Netlist(path)
+    gates, gated = {}, {}
+    for name, (cell, pins) in netlist.cells.items():
+        if not cell.startswith("ICG"):
+            continue
+        label = unit_of(name)
+        gates[label] = gates.get(label, 0) + 1
+        for load, pin in netlist.loads.get(pins["GCLK"], []):
+            if netlist.is_flop(load):
+                gated[unit_of(load)] = gated.get(unit_of(load), 0) + 1
+    return gates, gated
+
+
 def main():
     flat = None
+    flat_netlist = None
     arguments = sys.argv[1:]
     if arguments[0] == "--flat":
         flat, arguments = arguments[1], arguments[2:]
+    if arguments[0] == "--netlist":
+        flat_netlist, arguments = arguments[1], arguments[2:]
     modules = read_report(arguments[0])
     if "bigfork_ilf" not in modules:
         sys.exit("unit_counts: no module bigfork_ilf in the report")
@@ -100,26 +131,21 @@ def main():
 
     # Each unit takes its own cells plus those of every path below it that no other unit claims.
     claimed = {}
-    patterns = [(pattern, label) for pattern, label in UNITS]
     for path, (cells, flops) in totals.items():
-        owner = None
-        for pattern, label in patterns:
-            for item in (p.strip() for p in pattern.split(",")):
-                if item and re.fullmatch(item.replace(".", r"\.").replace("*", r"\w*") + r"(\..*)?", path):
-                    if owner is None or len(item) > len(owner[0]):
-                        owner = (item, label)
-        label = owner[1] if owner else "top-level glue"
+        label = unit_of(path)
         entry = claimed.setdefault(label, [0, 0])
         entry[0] += cells
         entry[1] += flops
 
     all_cells = sum(cells for cells, _ in totals.values())
     all_flops = sum(flops for _, flops in totals.values())
-    print(f"{'unit':28s} {'cells':>8s} {'flops':>8s} {'share':>6s}")
+    gates, gated = gated_by_unit(flat_netlist) if flat_netlist else ({}, {})
+    print(f"{'unit':28s} {'cells':>8s} {'flops':>8s} {'gated':>8s} {'gates':>6s} {'share':>6s}")
     for _, label in UNITS:
         cells, flops = claimed.get(label, [0, 0])
-        print(f"{label:28s} {cells:8d} {flops:8d} {100 * cells / all_cells:5.1f}%")
-    print(f"{'total':28s} {all_cells:8d} {all_flops:8d}")
+        print(f"{label:28s} {cells:8d} {flops:8d} {gated.get(label, 0):8d} {gates.get(label, 0):6d} "
+              f"{100 * cells / all_cells:5.1f}%")
+    print(f"{'total':28s} {all_cells:8d} {all_flops:8d} {sum(gated.values()):8d} {sum(gates.values()):6d}")
 
     # The grouped run must be the flat netlist, cell for cell, or the split means nothing.
     if flat:

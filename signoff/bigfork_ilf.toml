@@ -50,3 +50,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan and global placement"
+
+# RELEASE 1.1 TARGETS
+# Clock gating of the register banks removes hold muxes and the clock power of idle banks. No cycle
+# changes, so the workload and BIST counts stay exactly those of 1.0.
+[[goal]]
+figure = "synth_cells"
+max = 82000
+
+[[goal]]
+figure = "power_mw"
+max = 125.0
+
+[[goal]]
+figure = "logic_power_mw"        # all but the macros
+value = "power_mw - macro_power_mw"
+max = 26.5
+
+[[goal]]
+figure = "bench_workload_cycles"
+min = 96623
+max = 96623
+
+[[goal]]
+figure = "bench_workload_units"
+min = 3840
+max = 3840
+
+[[goal]]
+figure = "bench_bist_cycles"
+min = 5139
+max = 5139
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
