@@ -4,7 +4,7 @@ EQUIV_TOP := bigfork_ilf
 EQUIV_BUDGET := 1800
 EQUIV_STAGES = $(FLOW_DIR)/synth_stages
 
-.PHONY: equiv-synth equiv-placed equiv-refuses equiv-final equiv-final-refuses
+.PHONY: equiv-synth equiv-synth-refuses equiv-placed equiv-refuses equiv-final equiv-final-refuses
 
 # NETLISTS FROM THE ROUTER
 # They lie beside their databases, where make clean finds them. The scan shift bench reads one too.
@@ -33,6 +33,11 @@ endef
 equiv-synth: $(FLOW_DIR)/synth.v
 	$(call equiv_prepare,synth,$@,$<)
 	@$(PYTHON) tools/equiv.py run $(EQUIV_DIR)/synth --name $@ --eqcheck $(EQCHECK)
+
+# The synthesized netlist with the gate that drives reg_ack changed, as for the placed one below.
+equiv-synth-refuses: $(FLOW_DIR)/synth.v
+	$(call equiv_prepare,synth_refuses,$@,$<,--change-driver reg_ack)
+	@$(PYTHON) tools/equiv.py run $(EQUIV_DIR)/synth_refuses --name $@ --eqcheck $(EQCHECK) --expect-difference
 
 equiv-placed: $(FLOW_DIR)/5_scan_stitch.v
 	$(call equiv_prepare,placed,$@,$<)

@@ -9,6 +9,6 @@ $(UNITS_DIR)/synth_cells.rpt: $(FLOW_DIR)/synth.v tools/synth_units.tcl
 
 .PHONY: unit-counts
 unit-counts: $(UNITS_DIR)/synth_cells.rpt
-	$(PYTHON) scripts/unit_counts.py --flat $(FLOW_DIR)/synth_counts.rpt $< $(RTL_FILES) > $(UNITS_DIR)/unit_counts.txt; \
+	$(PYTHON) scripts/unit_counts.py --flat $(FLOW_DIR)/synth_counts.rpt --netlist $(FLOW_DIR)/synth.v $< $(RTL_FILES) > $(UNITS_DIR)/unit_counts.txt; \
 	    status=$$?; cat $(UNITS_DIR)/unit_counts.txt; exit $$status
 ALL_TARGETS += unit-counts
