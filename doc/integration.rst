@@ -61,8 +61,9 @@ the macros, which scan sees only at their pins.
 ================ ====== ========================================================
 Pin              Dir    Use
 ================ ====== ========================================================
-``scan_en``      in     1 shifts the twelve chains; also blocks every SRAM write
-``test_mode``    in     1 through scan test: enables every clock gate
+``scan_en``      in     1 shifts the twelve chains, opens every register-bank gate
+                        and blocks every SRAM write
+``test_mode``    in     1 through scan test: opens the BIST controller's gate
 ``scan_in[i]``   in     chain ``i`` input, i = 0 to 11
 ``scan_out[i]``  out    chain ``i`` output
 ================ ====== ========================================================
@@ -93,8 +94,14 @@ Pin            Shift      Capture    Note
   the register value v into flop k of a chain (k = 0 next to ``scan_in``), shift in
   v xor (k mod 2). In unload cycle i, ``scan_out`` is the complement of v xor (i mod 2),
   where v is the register value of flop L - 1 - i of a chain of L flops.
-- There is one clock gate, in the BIST controller. Its test pin takes ``test_mode``, so
-  in scan test it passes every clock to its 46 flops.
+- The 142 register-bank clock gates (``doc/clock_gates.rst``, copied by region in the
+  layout) have ``scan_en`` on their test pin. In shift they pass every clock, so all
+  flops shift. In capture they follow their functional enables, so a bank whose
+  enable is 0 after the load holds its loaded value through the capture clock. The
+  patterns must predict each flop from its bank's enable, as they did from the hold
+  muxes of release 1.0.
+- The BIST controller's gate has ``test_mode`` on its test pin, so in scan test it
+  passes every clock to its 46 flops.
 - In shift, ``scan_en`` blocks every macro write. The macros still read at whatever
   chip enable and address are passing through the chains, so their outputs are
   unknown after a load.
@@ -125,6 +132,9 @@ What scan does not cover:
   speed, 5,138 cycles from the start, with one ``BIST_FAIL`` bit per macro.
 - The enable of the BIST clock gate, which ``test_mode`` overrides in scan test. The
   functional bench and the BIST runs exercise it in simulation only.
+- The stuck-open fault of a bank gate's test pin shows in shift as a chain that does not
+  shift; the stuck-closed enable of a bank gate is seen by capture like any enable
+  logic.
 - Timing of capture at 1.0 GHz with ``test_mode`` at 1: no sign-off mode has it. The
   functional paths are timed at speed in ``func`` and ``bist``.
 - 240 bank-mux capture bits that synthesis removed because nothing reads them (40 low

@@ -318,48 +318,53 @@ Size
 ----
 
 The first estimate of the block was about 50,000 standard cells, made before the RTL.
-The frozen RTL at ``LANES`` = 4, the smallest lane count that meets 32 cycles per unit,
-synthesizes to 94,712 cells, 21,598 of them flops, and 21 macros. This is the planned
-size from the freeze on. The limit of 100,000 cells stays.
+The RTL at ``LANES`` = 4, the smallest lane count that meets 32 cycles per unit,
+synthesizes to 66,014 cells, 21,598 of them flops, 143 clock gates and 21 macros. The
+limit of 100,000 cells stays, and release 1.1 sets its own goal of 82,000.
 
 We count the units with ``make unit-counts``. It repeats the synthesis with every module
 kept and optimised across the module borders, which gives the flat netlist cell for cell,
-grouped by module:
+grouped by module. Gated flops take their clock from a register-bank gate, and
+``doc/clock_gates.rst`` lists every gate with its flops:
 
-============================ ======== ======= =======
-Unit                         Cells    Flops   Share
-============================ ======== ======= =======
-sample link input            8,108    2,737   8.6%
-side-information input       3,549    1,199   3.7%
-CTU sequencer                5,504    1,332   5.8%
-boundary strength            1,664    239     1.8%
-line-buffer ports            8,965    1,454   9.5%
-edge-filter lanes (4 + 4)    11,590   1,592   12.2%
-working window               28,918   7,159   30.5%
-SAO lanes and delay line     11,958   3,694   12.6%
-window control               1,554    1       1.6%
-output link                  6,315    1,720   6.7%
-register port                1,177    315     1.2%
-BIST controller              203      46      0.2%
-reset copies                 11       5       0.0%
-BIST collars (21)            4,031    105     4.3%
-top-level glue               1,165    0       1.2%
-total                        94,712   21,598
-============================ ======== ======= =======
+============================ ======== ======= ======= ====== =======
+Unit                         Cells    Flops   Gated   Gates  Share
+============================ ======== ======= ======= ====== =======
+sample link input            2,981    2,737   2,560   16     4.5%
+side-information input       1,404    1,199   1,088   16     2.1%
+CTU sequencer                3,543    1,332   1,312   12     5.4%
+boundary strength            1,819    239     0       0      2.8%
+line-buffer ports            7,744    1,454   955     5      11.7%
+edge-filter lanes (4 + 4)    11,402   1,592   0       0      17.3%
+working window               17,955   7,159   6,962   68     27.2%
+SAO lanes and delay line     8,998    3,694   2,838   8      13.6%
+window control               901      1       0       0      1.4%
+output link                  3,143    1,720   1,701   9      4.8%
+register port                926      315     220     8      1.4%
+BIST controller              191      46      46      1      0.3%
+reset copies                 11       5       0       0      0.0%
+BIST collars (21)            4,275    105     0       0      6.5%
+top-level glue               721      0       0       0      1.1%
+total                        66,014   21,598  17,682  143
+============================ ======== ======= ======= ====== =======
 
-The count departs from the estimate in the registers. 17,742 of the flops have a load
-enable, and ``DFFHQNx1``, the one flop with a scan twin of its footprint, has no enable
-pin, so each of them takes a hold mux (18,980 ``AO32x1`` cells). Flops and their muxes
-are 42% of the cells. The working window keeps the unit under filtering, its neighbour
-samples and the last segment's grades and records for the next CTU in flops (7,159),
-because each pass reads and writes ``LANES`` samples a cycle on each side of an edge,
-which no single-port macro gives. The link buffers hold the run-ahead that the
-interface allows between the two input links (2,737 and 1,199 flops), and the SAO
-delay line holds three rows of row segments. None of these moves with the cell
-library's choice, and none is optional for the function or the throughput.
+The count departs from the estimate in the registers. The working window keeps the
+unit under filtering, its neighbour samples and the last segment's grades and records
+for the next CTU in flops (7,159), because each pass reads and writes ``LANES`` samples
+a cycle on each side of an edge, which no single-port macro gives. The link buffers
+hold the run-ahead that the interface allows between the two input links (2,737 and
+1,199 flops), and the SAO delay line holds three rows of row segments. None of these
+is optional for the function or the throughput.
+
+Most of these flops load under an enable. ``DFFHQNx1``, the one flop with a scan twin of
+its footprint, has no enable pin, so release 1.0 gave each enabled flop a hold mux
+(18,980 ``AO32x1`` cells, 94,712 cells in all). Release 1.1 clocks every bank of 8 or
+more through a clock gate instead (Clock gating below), which removes 28,698 cells.
+The 63 flops in narrower banks and the BIST controller's 29 result and address flops,
+whose enable is the hold branch of a state decode, keep their muxes.
 
 The routed netlist adds taps, the clock tree, port, repair and hold buffers. Run 007
-accounts for each class from the final database.
+accounts for each class from the 1.0 database, and run 008 for 1.1.
 
 Clocking and reset
 ------------------
@@ -367,8 +372,9 @@ Clocking and reset
 One clock, ``clk``, with no other domain and no synchronizer. It enters at the
 southwest corner. The clock tree is budgeted at 350 ps of insertion delay and 80 ps of
 skew at SS over every flop and macro clock pin. Clock gates are ``ICGx1`` cells behind
-the ``clock_gate`` wrapper, with ``test_mode`` on their test pin. The BIST controller's
-registers are gated while it is idle.
+the ``clock_gate`` wrapper, the one place that names the cell. The register banks'
+gates (Clock gating below) have ``scan_en`` on their test pin. The BIST controller's
+gate has ``test_mode`` and stops its registers while it is idle.
 
 The tree is built in three parts:
 
@@ -399,6 +405,35 @@ registers have none. The reset must last 16 cycles: enough for the two register 
 and for the pipelines, whose valid flags are cleared in the first cycle of the
 internal reset. The port outputs stay quiet for 4 cycles after the reset ends, while
 the copies settle.
+
+Clock gating
+------------
+
+A register bank is a group of flops in one module that load under one condition. Each
+bank of at least 8 flops takes its clock from its own ``clock_gate`` instance, whose
+enable is that load condition, and its flops have no hold mux. A narrower bank keeps
+its mux, because a gate with its leaf buffer costs more area than 8 ``AO32x1`` cells.
+The RTL has 142 bank gates over 17,636 flops (``doc/clock_gates.rst``). The enables are
+the load conditions of release 1.0 without change, so every register loads the same
+value in the same cycle and the model, the testbench and the cycle counts stand.
+
+- **Reset.** A synchronous reset needs a clock edge, which a closed gate withholds. A
+  bank with a reset therefore has the reset in its gate's enable (``load | rst``); the
+  register port's settings and counters are the banks concerned. No enable is computed
+  a cycle early, so none has to be forced open during reset.
+- **Enable timing.** The gate's clock leads its flops by the leaf level below it, and
+  the gate needs its enable set up before that clock. An enable therefore has about
+  80 ps less than the select input of a hold mux had. We read every enable's slack on
+  the 1.0 layout with ``make enable-slack`` (func and bist at SS, run 008): no bank of 8
+  or more flops was below 80 ps. The two tightest are the output registers, whose
+  enable comes from ``fsw_ready`` (91.7 ps), and the above-row registers of the
+  deblocking core (114.1 ps). Both are gated, and their clock-gating setup is timed.
+- **Test.** In shift ``scan_en`` opens every bank gate, so all flops shift. In capture
+  ``scan_en`` is 0 and the functional enables act, so a bank whose enable is 0 holds
+  its value, as its hold mux did in 1.0. The BIST controller's gate stays on
+  ``test_mode``.
+- **Timing checks.** The cells' own setup and hold checks at each gate's enable pin
+  are timed in ``func`` and ``bist`` at SS and FF by the flow and by sign-off.
 
 Floorplan
 ---------
@@ -442,9 +477,10 @@ Test
   swapped to ``SDFHx1`` after the floorplan and stitched by location after global
   placement. ``SDFHx1`` has only ``QN``, so chains invert. No register has an
   asynchronous reset.
-- ``scan_en`` selects shift and also blocks every SRAM write, so that capture cycles
-  can write and read the macros through the bank muxes. ``test_mode`` is 1 through scan
-  test and enables every clock gate. Both are 0 in ``func`` and ``bist``.
+- ``scan_en`` selects shift, opens every register-bank gate and also blocks every SRAM
+  write, so that capture cycles can write and read the macros through the bank muxes.
+  In capture the bank gates follow their enables. ``test_mode`` is 1 through scan test
+  and opens the BIST controller's gate. Both are 0 in ``func`` and ``bist``.
 - ``ilf_bist`` runs March C- on all 21 macros in parallel, with solid and checkerboard
   backgrounds. The collars make the write data and the expected data from the
   background, the polarity and the address, so only 14 control wires run to the

@@ -13,8 +13,8 @@ MODES = ["func", "bist", "shift", "capture"]
 PINS = [
     ("clk", ["1.0 GHz", "1.0 GHz", "100 MHz", "100 MHz"], "core clock"),
     ("rst_n", ["1", "1", "1", "1"], "synchronous reset, low for 16 cycles to reset"),
-    ("scan_en", ["0", "0", "1", "0"], "1 shifts the chains and blocks every SRAM write"),
-    ("test_mode", ["0", "0", "1", "1"], "1 enables every clock gate"),
+    ("scan_en", ["0", "0", "1", "0"], "1 shifts the chains, opens every register-bank gate and blocks every SRAM write"),
+    ("test_mode", ["0", "0", "1", "1"], "1 opens the BIST controller's clock gate"),
     ("scan_in", ["any", "any", "data", "any"], "chain inputs"),
     ("scan_out", ["any", "any", "data", "data"], "chain outputs; in capture, bit i shows the last flop of chain i"),
     ("reg_req", ["data", "data", "0", "0"], "register port request"),
@@ -109,6 +109,16 @@ def main():
     if [bit for bit, _, _ in instances] != list(range(21)):
         fail(f"BIST_FAIL bits are {[bit for bit, _, _ in instances]}, not 0 to 20 once each")
 
+    # Test pins of the clock gates: scan_en on the register banks, test_mode on the BIST controller.
+    test_pins = {}
+    for path in sorted((root / "rtl").glob("*.sv")):
+        for body in re.findall(r"^\s*clock_gate\s+u_\w+\s*\((.*?)\);", path.read_text(), re.M | re.S):
+            pin = re.search(r"\.test_en\s*\(\s*(\w+)\s*\)", body)
+            test_pins.setdefault(pin.group(1) if pin else "none", []).append(path.stem)
+    if set(test_pins) - {"scan_en", "test_mode"} or test_pins.get("test_mode") != ["ilf_bist"]:
+        found = {pin: sorted(set(modules)) for pin, modules in test_pins.items()}
+        fail(f"clock gate test pins by module are {found}, not scan_en on the banks and test_mode on ilf_bist")
+
     listed = {name for name, _, _ in PINS}
     for name, (direction, _) in ports.items():
         if name not in listed and name in ("scan_en", "test_mode", "scan_in", "scan_out", "clk", "rst_n"):
@@ -126,6 +136,9 @@ def main():
     for name, values, use in PINS:
         direction, width = ports[name]
         lines.append(f"{name:<12} {direction:<6} {width:>5}  " + " ".join(f"{value:<8}" for value in values) + f"  {use}")
+    lines += ["", f"{'clock gates':<12} test pin scan_en: the register banks ({len(test_pins['scan_en'])} instances in "
+              f"the RTL text of {len(set(test_pins['scan_en']))} modules, copied by region in the layout); "
+              "test pin test_mode: the BIST controller's gate"]
     lines += ["", f"{'register':<12} {'address':<8} {'access':<7} fields"]
     for name in REGISTERS:
         address, access, fields = rows[name]
