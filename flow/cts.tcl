@@ -18,9 +18,10 @@ set core_bottom [microns [$core yMin]]
 set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
 set halo 2.0
-# The spine is LVT and every cell below it SLVT. An LVT tree reached 360 ps at the farthest macro, over
-# the 350 ps budget, and SLVT takes about a sixth off each stage.
-set trunk_cell BUFx16f_ASAP7_75t_L
+# The spine, the tree and the clock gates are SLVT. An LVT tree reached 360 ps at the farthest macro,
+# over the 350 ps budget, and SLVT takes about a sixth off each stage. The spine buffers are BUFx24,
+# because the last one drives about 150 um to the root, and BUFx16f left 61 to 74 ps of slew there.
+set trunk_cell BUFx24_ASAP7_75t_SL
 set leaf_cell BUFx16f_ASAP7_75t_SL
 
 # The logic band ends under the line-buffer row.
@@ -80,6 +81,19 @@ foreach group $groups {
     lappend leaves [insert_buffer -buffer_cell $leaf_cell -location $location -load_pins $loads -buffer_name $name -net_name $name]
 }
 
+# Each macro leaf gets a stand-in buffer on its band side, in the place that a gate takes above the
+# flops' leaves. The buffer is sized with the gates further down.
+set macro_standins {}
+foreach leaf $leaves {
+    set box [[sta::sta_to_db_inst $leaf] getBBox]
+    set x [microns [$box xMin]]
+    set y [microns [$box yMin]]
+    set location [expr {$x < $core_left + 50.0 ? [list [expr {$x + 2.0}] $y] : [list $x [expr {$y - 2.0}]]}]
+    set name clock_macro_standin_[llength $macro_standins]_
+    lappend macro_standins [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -location $location \
+        -load_pins [get_pins -of_objects $leaf -filter "direction == input"] -buffer_name $name -net_name $name]]
+}
+
 # SPINE
 # An unloaded trunk from the clk pin in the southwest corner east along the south edge, then north to
 # the middle of the band, with a buffer at least every 150 um. Its last net ends at the middle, where
@@ -109,6 +123,7 @@ set tree_root $net
 
 # The port's own net stays off the rule and the upper layers, so its wire can reach the pin on M5.
 set spine_nets [lmap inst [lrange $spine 1 end] { get_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]] }]
+lappend spine_nets $tree_root
 set_net_routing -layers M6-M7 $spine_nets
 foreach name $spine_nets { assign_ndr -ndr clock_double -net $name }
 foreach inst $leaves {
@@ -117,57 +132,277 @@ foreach inst $leaves {
 }
 foreach inst $spine { set_dont_touch $inst }
 
-# CLOCK GATE
-# The gated registers lie in clusters up to 90 um apart. The gate moves to their centre, a buffer beside
-# it drives one leaf buffer for each 40 um square, and the builder balances the whole branch against the
-# flops. Listed as a tree net of its own, the branch would be built apart and end late. The gate is an
-# ICGx1, too weak for any wire, so the first buffer stands right beside it.
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+# REGIONS
+# The band is cut into a grid of about 25 squares. Every driver of register clock pins, a clock gate or
+# the stand-in buffer of ungated flops, gets one copy for each group of its pins that a square holds,
+# and each copy drives a level of up to four leaves. With one leaf a copy and 52 squares the builder
+# had about 1,000 sinks and grew a seventh level above them.
+set band_width [expr {$core_right - $core_left}]
+set band_height [expr {$band_top - $core_bottom}]
+set pitch [expr {sqrt($band_width * $band_height / 25.0)}]
+set columns [expr {max(1, round($band_width / $pitch))}]
+set rows [expr {max(1, round($band_height / $pitch))}]
+set copy_load 128
+set copy_span 120.0
+set remainder 24
+set leaf_load 32
+set leaf_span 60.0
+
+proc centre {group} {
     set x 0.0
     set y 0.0
-    set loads [[[$inst findITerm GCLK] getNet] getITerms]
-    foreach iterm $loads {
-        if {[$iterm isOutputSignal]} continue
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set x [expr {$x + [microns $pin_x] / ([llength $loads] - 1)}]
-        set y [expr {$y + [microns $pin_y] / ([llength $loads] - 1)}]
+    foreach sink $group {
+        set x [expr {$x + [lindex $sink 1] / [llength $group]}]
+        set y [expr {$y + [lindex $sink 2] / [llength $group]}]
     }
-    place_inst -name [$inst getName] -location [list $x $y]
-    set gate_net [get_nets -of_objects [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == output"]]
-    set root [insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net $gate_net -location [list $x $y] \
-        -buffer_name clock_gated_ -net_name clock_gated_]
-    set_dont_touch $root
-    set root_net [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]
-    set squares {}
-    foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        dict lappend squares [expr {int([microns $x] / 40)}],[expr {int([microns $y] / 40)}] [list $pin [microns $x] [microns $y]]
-    }
-    set index 0
-    dict for {square members} $squares {
-        set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
-        set_dont_touch [insert_buffer -buffer_cell $leaf_cell -location [list $x $y] \
-            -load_pins [lmap member $members { lindex $member 0 }] -buffer_name clock_gated_${index}_ -net_name clock_gated_${index}_]
-        incr index
-    }
-    assign_ndr -ndr clock_double -net [get_name $root_net]
+    list $x $y
 }
+
+proc bisect {group parts} {
+    if {$parts <= 1} { return [list $group] }
+    set xs [lmap sink $group { lindex $sink 1 }]
+    set ys [lmap sink $group { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $group]
+    set first [expr {$parts / 2}]
+    set cut [expr {round([llength $sorted] * $first / double($parts))}]
+    concat [bisect [lrange $sorted 0 $cut-1] $first] [bisect [lrange $sorted $cut end] [expr {$parts - $first}]]
+}
+
+# Sinks are {pin x y}. A square with 24 clock pins or fewer of a driver hands them to the nearest group
+# of the same driver, which keeps lightly loaded copies out. A group over four leaves' load, or over
+# 120 um of half perimeter, is cut along its longer side until each part fits.
+proc sink_groups {sinks} {
+    set squares {}
+    foreach sink $sinks {
+        lassign $sink pin x y
+        set column [expr {min($::columns - 1, max(0, int(($x - $::core_left) * $::columns / $::band_width)))}]
+        set row [expr {min($::rows - 1, max(0, int(($y - $::core_bottom) * $::rows / $::band_height)))}]
+        dict lappend squares $column,$row $sink
+    }
+    set groups [dict values $squares]
+    while {[llength $groups] > 1} {
+        set sizes [lmap group $groups { llength $group }]
+        set smallest [lsearch -exact $sizes [tcl::mathfunc::min {*}$sizes]]
+        if {[lindex $sizes $smallest] > $::remainder} break
+        set small [lindex $groups $smallest]
+        set groups [lreplace $groups $smallest $smallest]
+        lassign [centre $small] x y
+        set distances [lmap group $groups { lassign [centre $group] gx gy; expr {hypot($gx - $x, $gy - $y)} }]
+        set nearest [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+        lset groups $nearest [concat [lindex $groups $nearest] $small]
+    }
+    set parts {}
+    foreach group $groups { lappend parts {*}[split_group $group $::copy_load $::copy_span] }
+    return $parts
+}
+
+# A group is first cut into as many equal parts as its load needs, then halved while too wide, however
+# few its pins. Leaves of 48 flops over 20 by 50 um reached 64 ps of slew at SS, and one BUFx8 with
+# eight flops over 85 um reached 66 ps.
+proc split_group {group load span_limit} {
+    set xs [lmap sink $group { lindex $sink 1 }]
+    set ys [lmap sink $group { lindex $sink 2 }]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set parts [expr {int(ceil([llength $group] / double($load)))}]
+    if {$parts > 1} { return [concat {*}[lmap part [bisect $group $parts] { split_group $part $load $span_limit }]] }
+    if {[llength $group] == 1 || $span <= $span_limit} { return [list $group] }
+    concat {*}[lmap half [bisect $group 2] { split_group $half $load $span_limit }]
+}
+
+# GATE COPIES
+# A copy shares the enable and test pins of its gate and is placed at the centre of its flops. The
+# flops keep their gate's enable, so copying changes no function.
+set gate_level {}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm [microns $x] [microns $y]]
+    }
+    set copy 0
+    foreach group [sink_groups $sinks] {
+        if {$copy} {
+            set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$copy]
+            set net [odb::dbNet_create $block [$output getName]_copy$copy]
+            foreach terminal {CLK ENA SE} { [$inst findITerm $terminal] connect [[$gate findITerm $terminal] getNet] }
+            [$inst findITerm GCLK] connect $net
+            foreach sink $group {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $net
+            }
+        } else {
+            set inst $gate
+        }
+        place_inst -name [$inst getName] -location [centre $group]
+        lappend gate_level $inst
+        incr copy
+    }
+}
+set gate_count [llength $gate_level]
+puts "cts: [llength $gates] clock gates placed as $gate_count copies"
+
+# STAND-IN BUFFERS
+# Ungated flops and the macro leaves get a buffer in the gates' place, so that every clock pin is the
+# same number of cells below the taps. Each is sized to the gates' delay below.
+set standin_cell BUFx4f_ASAP7_75t_R
+set sinks {}
+foreach pin [get_pins -of_objects [get_nets $tree_root] -filter "direction == input"] {
+    if {![get_property $pin is_register_clock]} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend sinks [list $pin [microns $x] [microns $y]]
+}
+set index 0
+foreach group [sink_groups $sinks] {
+    lappend gate_level [sta::sta_to_db_inst [insert_buffer -buffer_cell $standin_cell -location [centre $group] \
+        -load_pins [lmap sink $group { lindex $sink 0 }] -buffer_name clock_standin_${index}_ -net_name clock_standin_${index}_]]
+    incr index
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+}
+set leaf_nets [lmap inst $gate_level { [output_net $inst] getName }]
+lappend gate_level {*}$macro_standins
+puts "cts: [expr {[llength $gate_level] - $gate_count}] stand-in buffers, [llength $macro_standins] of them over macro leaves"
+detailed_placement
+
+# LEAVES
+# Each gate and stand-in drives up to four leaves (six where its flops spread wide) of at most 32 flops
+# and 60 um of half perimeter, each placed at the centre of its flops and sized by their number. The
+# builder split a quarter of such groups into two levels whatever its clustering limits, so the leaves
+# are placed here and the builder grows only the levels above the gates.
+set leaf_count 0
+set leaf_fanout {}
+foreach name $leaf_nets {
+    set net [$block findNet $name]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list [sta::db_to_sta_pin $iterm] [microns $x] [microns $y]]
+    }
+    set groups [split_group $sinks $leaf_load $leaf_span]
+    dict incr leaf_fanout [llength $groups]
+    foreach group $groups {
+        set count [llength $group]
+        set cell [expr {$count > 36 ? "BUFx24" : $count > 24 ? "BUFx16f" : $count > 8 ? "BUFx12f" : "BUFx8"}]_ASAP7_75t_SL
+        insert_buffer -buffer_cell $cell -location [centre $group] -load_pins [lmap sink $group { lindex $sink 0 }] \
+            -buffer_name clock_leaf_${leaf_count}_ -net_name clock_leaf_${leaf_count}_
+        incr leaf_count
+    }
+}
+puts "cts: $leaf_count leaves, gates and stand-ins by leaf count [lsort -stride 2 -integer $leaf_fanout]"
+detailed_placement
+
+# GATE SIZES
+# Each gate takes the size whose delay, at the slew that a tap gives, comes nearest the median gate's
+# at ICGx5p33DC, with its output slew held to 40 ps at SS. Light copies then take ICGx2 and heavy ones
+# ICGx8DC. With ICGx4 as the reference the gates took 30 ps, and the latest flop came 12 ps later. The
+# stand-ins pick from buffers of every Vt the same way. All are then fixed, so repair leaves them as they are. Their clock inputs are taken off the
+# spine while they are sized, because each size change on that net of a thousand pins retimed all of
+# it: the stage took 29 minutes that way, against a minute and a half.
+estimate_parasitics -placement
+set tap_slew 35
+proc arc {inst} {
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set output [expr {$input eq "CLK" ? "GCLK" : "Y"}]
+    with_output_to_variable text {report_dcalc -from [sta::db_to_sta_pin [$inst findITerm $input]] \
+        -to [sta::db_to_sta_pin [$inst findITerm $output]] -from_slew $::tap_slew}
+    set delays [lmap {match value} [regexp -all -inline {Delay = ([-0-9.]+)} $text] { set value }]
+    set slews [lmap {match value} [regexp -all -inline {Slew = ([-0-9.]+)} $text] { set value }]
+    list [tcl::mathfunc::max {*}$delays] [tcl::mathfunc::max {*}$slews]
+}
+proc fit {inst cells target} {
+    set best ""
+    foreach cell $cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        lassign [arc $inst] delay slew
+        set miss [expr {abs($delay - $target) + ($slew > 40.0 ? 1000.0 + $slew : 0.0)}]
+        if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $cell $delay $slew] }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    lrange $best 1 end
+}
+set gate_cells [lmap size {ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} { format %s_ASAP7_75t_SL $size }]
+set standin_cells {}
+foreach vt {R L SL} {
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f} { lappend standin_cells ${size}_ASAP7_75t_$vt }
+}
+set inputs {}
+foreach inst $gate_level {
+    set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    lappend inputs $iterm [$iterm getNet]
+    $iterm disconnect
+}
+set delays {}
+foreach inst [lrange $gate_level 0 $gate_count-1] {
+    $inst swapMaster [[ord::get_db] findMaster ICGx5p33DC_ASAP7_75t_SL]
+    lappend delays [lindex [arc $inst] 0]
+}
+set target [lindex [lsort -real $delays] [expr {[llength $delays] / 2}]]
+set sizes {}
+foreach inst $gate_level {
+    set cells [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_cells : $standin_cells}]
+    dict incr sizes [lindex [fit $inst $cells $target] 0]
+}
+foreach {iterm net} $inputs { $iterm connect $net }
+foreach inst $gate_level { set_dont_touch [sta::db_inst_to_sta $inst] }
+puts [format "cts: gate target %.1f ps at %s ps input slew; sizes %s" $target $tap_slew $sizes]
 detailed_placement
 
 # TREE
 # From the root in the middle of the band the builder grows binary levels of equal depth down to the
-# taps, and the leaves under them. Hand-placed taps below the root added a stage that the builder's
-# levels did not give back (358 against 322 ps at the estimate), so the symmetric part is its own.
-# The builder is kept off the data paths: with them it spent the skew limit on purpose and added
-# twice the buffers for no shorter insertion.
+# taps, which drive the gates and stand-ins. Hand-placed taps below the root added a stage that the
+# builder's levels did not give back (358 against 322 ps at the estimate in release 1.0, and one tap for
+# each square of the grid 412 against 378 ps), so the symmetric part is its own. The builder is kept
+# off the data paths: with them it spent the skew limit on purpose and added twice the buffers for no
+# shorter insertion.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [list $tree_root] -no_tree_balance \
     -root_buf BUFx24_ASAP7_75t_SL -tree_buf $leaf_cell \
     -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-    -max_skew 40 -max_slew 45 -sink_buffer_max_cap_derate 0.05 -no_timing
+    -max_skew 40 -max_slew 45 -sink_buffer_max_cap_derate 0.05 -no_timing -no_gate_clones
 report_cts
+
+# The builder can put a tap behind a buffer that drives nothing else, a level below all the others and
+# 20 ps later (two of 62 taps in one run). Such a buffer is taken out, so every tap is at the same depth.
+set lone 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1 || ![string match clkbuf_leaf_* [[[lindex $loads 0] getInst] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    [lindex $loads 0] disconnect
+    [lindex $loads 0] connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr lone
+}
+puts "cts: $lone taps taken off a buffer of their own"
+
+# The levels above the taps are routed on M6 and M7 like the spine. On M4 and M5 the global routes of
+# the longest ones gave 75 ps of slew at a level-2 buffer and put the latest flop 11 ps later than the
+# estimate.
+set upper {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+        lappend upper [[[$inst findITerm Y] getNet] getName]
+    }
+}
+set_net_routing -layers M6-M7 $upper
 detailed_placement
 
 # REPAIR BEHIND THE TREE
@@ -178,6 +413,30 @@ read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+
+# GATE LEVEL
+# One line for each gate and stand-in: its cell, the arrival at its clock input, its delay and output
+# slew, and the range of arrivals at the clock pins below its leaf, all at SS.
+file mkdir $::env(FLOW_DIR)/reports/7_cts
+set lines {}
+foreach inst $gate_level {
+    set cell [sta::db_inst_to_sta $inst]
+    set input [get_pins -of_objects $cell -filter "direction == input && name != ENA && name != SE"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+    set below [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]] \
+        -filter "direction == input"] { get_property $pin arrival_max_rise }]
+    set arrival [get_property $input arrival_max_rise]
+    lappend lines [format "%6.1f %5.1f %5.1f %6.1f %6.1f %4d  %-20s %s" $arrival \
+        [expr {[get_property $output arrival_max_rise] - $arrival}] [get_property $output slew_max_rise] \
+        [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below] [llength $below] [get_property $cell ref_name] [$inst getName]]
+}
+set gate_report [open $::env(FLOW_DIR)/reports/7_cts/clock_gates.txt w]
+puts $gate_report [format "%d gates and %d stand-ins; arrival, delay and slew in ps at SS" $gate_count \
+    [expr {[llength $gate_level] - $gate_count}]]
+puts $gate_report [format "%6s %5s %5s %6s %6s %4s  %-20s %s" input delay slew first last pins cell instance]
+puts $gate_report [join [lsort -real -index 0 $lines] \n]
+close $gate_report
 
 # PORT BUFFERS
 # Every input that switches must reach logic through a buffer. Repair leaves some inputs, such as
@@ -202,11 +461,36 @@ foreach port [get_ports -quiet * -filter "direction == input"] {
 }
 detailed_placement
 
+# Repair may hand a register to another leaf of equal arrival. A register that ends up under another
+# gate, or leaves its gate, would change the function, so the stage stops if one does.
+proc enables_by_sink {gate_level} {
+    set enables {}
+    foreach inst $gate_level {
+        set enable [expr {[string match ICG* [[$inst getMaster] getName]] ? [regsub {_copy[0-9]+$} [$inst getName] ""] : "none"}]
+        foreach iterm [[output_net $inst] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            foreach sink [[output_net [$iterm getInst]] getITerms] {
+                if {![$sink isOutputSignal]} { dict set enables [[$sink getInst] getName] $enable }
+            }
+        }
+    }
+    return $enables
+}
+set enables [enables_by_sink $gate_level]
+
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
+
+set moved 0
+dict for {name enable} [enables_by_sink $gate_level] {
+    if {![dict exists $enables $name] || [dict get $enables $name] ne $enable} { incr moved }
+}
+if {$moved || [dict size $enables] != [dict size [enables_by_sink $gate_level]]} {
+    error "cts: repair moved $moved clock pins to another gate"
+}
 
 write_db $::env(FLOW_DIR)/7_cts.odb
 write_def $::env(FLOW_DIR)/7_cts.def

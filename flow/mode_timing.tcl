@@ -30,9 +30,23 @@ source $::env(FLOW_PLATFORM)/setRC.tcl
 set_wire_rc -clock -layer M5
 eval $parasitics
 
+# CLOCK GATE ENABLES
+# The gates' own setup and hold checks at ENA, worst per scene. In shift the test pin holds every gate
+# open, so the enable is not timed there.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set enables [get_pins -quiet -of_objects $gates -filter "name == ENA"]
+proc enable_slack {scene delay} {
+    if {![llength $::enables]} { return "-" }
+    with_output_to_variable text {report_checks -scenes $scene -to $::enables -path_delay $delay -format end \
+        -group_path_count 1 -endpoint_path_count 1}
+    if {![regexp {(-?[0-9.]+) \((?:VIOLATED|MET)\)} $text -> slack]} { return "-" }
+    format %.1f $slack
+}
+
 # TIMING BY MODE AND CORNER
 set summary [open $reports/timing.txt w]
-puts $summary [format "%-6s %-6s %10s %12s %10s %10s" mode corner setup_wns setup_tns hold_wns hold_tns]
+puts $summary [format "%-6s %-6s %10s %12s %10s %10s %11s %10s" mode corner setup_wns setup_tns hold_wns hold_tns \
+    gate_setup gate_hold]
 foreach mode $modes {
     set_mode $mode
     foreach corner $corners {
@@ -41,13 +55,17 @@ foreach mode $modes {
         set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
         set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
         set hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
-        puts $summary [format "%-6s %-6s %10.1f %12.1f %10.1f %10.1f" $mode $corner $setup $tns $hold $hold_tns]
+        set gate_setup [expr {$mode eq "shift" ? "-" : [enable_slack ${mode}_$corner max]}]
+        set gate_hold [expr {$mode eq "shift" ? "-" : [enable_slack ${mode}_$corner min]}]
+        puts $summary [format "%-6s %-6s %10.1f %12.1f %10.1f %10.1f %11s %10s" $mode $corner $setup $tns $hold $hold_tns \
+            $gate_setup $gate_hold]
         report_checks -scenes ${mode}_$corner -path_delay max -group_path_count 3 -endpoint_path_count 1 \
             -fields {slew capacitance fanout} -digits 1 > $reports/setup_${mode}_$corner.txt
         report_checks -scenes ${mode}_$corner -path_delay min -group_path_count 3 -endpoint_path_count 1 \
             -digits 1 > $reports/hold_${mode}_$corner.txt
     }
 }
+puts $summary "clock gates: [llength $gates]"
 close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
 puts [exec cat $reports/timing.txt]
