@@ -52,12 +52,29 @@ equiv-refuses: $(FLOW_DIR)/5_scan_stitch.v
 ALL_TARGETS += equiv-synth equiv-placed
 
 # THE FINAL NETLIST
-# The routed netlist after the ECO, as it is handed off: clock tree, port buffers, repair and hold
-# buffers included. The refusal changes the gate that drives reg_ack in a copy, as for the placed one.
-equiv-final: $(FLOW_DIR)/final.v
-	$(call equiv_prepare,final,$@,$<)
+# The routed netlist after the ECO, as it is handed off: clock tree, gate copies, port buffers, repair
+# and hold buffers included. With the clock gates copied by region, the search against the RTL finds
+# no relation between the registers, so the proof goes in two steps: the placed netlist against the
+# RTL (equiv-placed), then the final netlist against the placed one, register by register, with the
+# gate copies allowed. test_mode is held at 0 in the second step too, since the copies of the BIST
+# gate give test_mode a second reader. The refusal changes the gate that drives reg_ack in a copy.
+define equiv_pair_prepare
+	@rm -rf $(EQUIV_DIR)/$(1)
+	@mkdir -p $(EQUIV_DIR)/$(1)/in
+	@$(PYTHON) tools/netlist_copy.py $(FLOW_DIR)/5_scan_stitch.v $(EQUIV_DIR)/$(1)/in/gold.v --top $(EQUIV_TOP) \
+	    --drop-port scan_out
+	@$(PYTHON) tools/netlist_copy.py $(2) $(EQUIV_DIR)/$(1)/in/net.v --top $(EQUIV_TOP) --drop-port scan_out $(3)
+	@touch $(EQUIV_DIR)/$(1)/in/ref.v.boxes
+	@$(PYTHON) tools/equiv.py write $(EQUIV_DIR)/$(1) --paired --top $(EQUIV_TOP) --lib $(FLOW_LIBS) --clock clk \
+	    --constant scan_en=0 --constant test_mode=0 --threads $(THREADS) --budget $(EQUIV_BUDGET)
+endef
+
+equiv-final: $(FLOW_DIR)/final.v $(FLOW_DIR)/5_scan_stitch.v
+	@$(MAKE) --no-print-directory equiv-placed
+	$(call equiv_pair_prepare,final,$<)
 	@$(PYTHON) tools/equiv.py run $(EQUIV_DIR)/final --name $@ --eqcheck $(EQCHECK)
 
-equiv-final-refuses: $(FLOW_DIR)/final.v
-	$(call equiv_prepare,final_refuses,$@,$<,--change-driver reg_ack)
-	@$(PYTHON) tools/equiv.py run $(EQUIV_DIR)/final_refuses --name $@ --eqcheck $(EQCHECK) --expect-difference
+equiv-final-refuses: $(FLOW_DIR)/final.v $(FLOW_DIR)/5_scan_stitch.v
+	$(call equiv_pair_prepare,final_refuses,$<,--change-driver reg_ack)
+	@$(PYTHON) tools/equiv.py run $(EQUIV_DIR)/final_refuses --name $@ --eqcheck $(EQCHECK) --expect-difference \
+	    --differs-at reg_ack

@@ -24,7 +24,34 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
+def write_paired_job(args):
+    # Two netlists of one flow, register by register. The router's copies of a clock gate share its
+    # enable and test pins, and cloned_gates lets a paired register sit behind such a copy.
+    constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.constant))
+    lines = [
+        "input_paths:",
+        "  - ['in/gold.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(args.lib)}",
+        "registers: paired",
+        "golden_x: free",
+        "cloned_gates: allow",
+        f"clock: {quoted(args.clock)}",
+        f"constants: {{{constants}}}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.budget}",
+    ]
+    with open(os.path.join(args.folder, "job.yaml"), "w") as job:
+        job.write("\n".join(lines) + "\n")
+
+
 def write_job(args):
+    if args.paired:
+        return write_paired_job(args)
     kinds = set()
     for line in open(os.path.join(args.folder, "in", "ref.findings")):
         if line.strip():
@@ -76,6 +103,12 @@ def run_job(args):
 
     wanted = 1 if args.expect_difference else 0
     passed = status == wanted
+    # Under cloned_gates a difference is found and named, but the verdict stays open (exit 2), since
+    # the gate copies have no partner once the registers differ. The refusal then asks that the named
+    # point is the changed one.
+    if args.expect_difference and args.differs_at and status == 2:
+        points = re.findall(r"diagnosis: points that differ[^:]*: (.*)", text)
+        passed = bool(points) and args.differs_at in [item.strip() for item in points[0].split(",")]
     if status != 0:
         try:
             print(f"  {json.load(open(os.path.join(folder, 'report.json')))['why']}")
@@ -100,12 +133,14 @@ def main():
     write.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE")
     write.add_argument("--threads", type=int, default=8)
     write.add_argument("--budget", type=int, required=True, help="wall seconds")
+    write.add_argument("--paired", action="store_true", help="in/gold.v is a netlist of the same flow")
 
     run = commands.add_parser("run")
     run.add_argument("folder")
     run.add_argument("--name", required=True)
     run.add_argument("--eqcheck", default="eqcheck")
     run.add_argument("--expect-difference", action="store_true")
+    run.add_argument("--differs-at", metavar="POINT", help="with --expect-difference, an open verdict that names this point")
 
     args = parser.parse_args()
     if args.command == "write":

@@ -1,6 +1,6 @@
 # CORNERS
 # The fast corner times hold and writes the fast views. The macros have one view for both corners.
-export FLOW_FAST_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+export FLOW_FAST_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib \
     $(foreach vt,RVT LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2[12]*.lib.gz)))
 export FLOW_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export FLOW_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -112,18 +112,22 @@ handoff-refuses: $(HANDOFF_FILES)
 	grep '^FAIL lef/ports .*fsw_valid' $(HANDOFF_DIR)_cut/check.txt
 
 # CHECKS
-# Insertion, skew and slew of the tree at SS. CLOCK_DB picks another database, and the limits may be
-# set lower to see the check fail.
+# Insertion, skew and slew of the tree at SS, slew at TT too, and the clock gates with their stand-ins.
+# CLOCK_DB picks another database, and the limits may be set lower to see the check fail.
 CLOCK_DB ?= $(FLOW_DIR)/final.odb
 clock-check: $(CLOCK_DB)
 	CLOCK_DB=$(CLOCK_DB) $(PNR_RUN) -log $(LOGS)/clock_check.log scripts/clock_check.tcl > /dev/null; \
 	    status=$$?; cat $(FLOW_DIR)/reports/clock_check.txt; exit $$status
 
-# The check must fail once the skew limit lies below the measured skew.
+# The check must fail once the skew limit lies below the measured skew, and once the limit on the
+# gates' output slew lies below what the gates give.
 clock-check-refuses: $(CLOCK_DB)
 	! env CLOCK_DB=$(CLOCK_DB) CLOCK_SKEW_PS=5 CLOCK_REPORT=$(FLOW_DIR)/reports/clock_check_refuses.txt \
 	    $(PNR_RUN) -log $(LOGS)/clock_check_refuses.log scripts/clock_check.tcl > /dev/null
 	grep '^FAIL .*skew' $(FLOW_DIR)/reports/clock_check_refuses.txt
+	! env CLOCK_DB=$(CLOCK_DB) CLOCK_GATE_SLEW_PS=10 CLOCK_REPORT=$(FLOW_DIR)/reports/clock_check_refuses_gates.txt \
+	    $(PNR_RUN) -log $(LOGS)/clock_check_refuses_gates.log scripts/clock_check.tcl > /dev/null
+	grep '^FAIL .*gate slew' $(FLOW_DIR)/reports/clock_check_refuses_gates.txt
 
 check-vt: $(FLOW_DIR)/final.v
 	$(PYTHON) scripts/check_vt.py $<
