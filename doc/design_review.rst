@@ -255,7 +255,7 @@ the runs named below measure the built layout.
      - The clock check reads the slew at SS only, in one mode
      - moderate
      - No SDC limits clock-path slew, so the 60 ps limit is the plan's own and is read at SS, where slews are largest; FF and the other modes are not read
-     - open: FF and the other modes are not read
+     - clock check: SS and TT on the final layout since release 1.1; open: FF is not read, and the check reads the tree under the flow's constraints rather than each mode's
    * - U6
      - A binary tree of equal depth cannot have about 50 taps
      - minor
@@ -276,3 +276,50 @@ the runs named below measure the built layout.
      - minor
      - The plan now gives the observed reason: two M4 spacing violations at the joins
      - run 004 (2 violations), run 006 (none)
+
+Review of release 1.1
+---------------------
+
+The plan's release 1.1 section, which replaces the register banks' hold muxes with clock
+gates, was reviewed on the same terms, with the measured figures of release 1.0. The
+reviewer worked from Liberty tables, RC estimates and the 1.0 reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - V1
+     - ``ICGx1`` reaches 60 ps of output slew at about 4.9 fF at SS, less than eight flop clock pins with their wire; a gate driving eight leaf buffers sees over 11 fF
+     - serious
+     - Each gate drives one leaf level and is sized to its load by the flow; the clock check reads the gates' output pins
+     - ``make clock-check`` on the final layout (signoff_005): gate output slew 39.4 ps at SS and 27.1 ps at TT, clock-pin slew 52.7 and 44.3 ps; ``clock-check-refuses`` fails it on a 10 ps gate-slew limit
+   * - V2
+     - Under one tap a gate with one flop and one with eight leaf buffers arrive 105 ps apart, over the 80 ps skew limit, and chain neighbours on either side of a gate see 25 ps at FF against 8.7 ps of hold slack
+     - serious
+     - Similar load on every gate, a bank's few flops in a region join a gate there, ungated flops and macros keep a buffer of equal delay; insertion and skew measured with the gates in place
+     - ``make clock-check`` (signoff_005): insertion 325.3 ps, skew 34.2 ps, tap spread 10.9 ps over every flop and macro pin; shift hold at FF in sign-off's slack check
+   * - V3
+     - A gated settings register keeps its old value through a synchronous reset, because a closed gate withholds the edge, and the first read after reset fails
+     - serious
+     - The reset is in the enable of every bank that has one (the register port's settings and counters); no enable is computed a cycle early
+     - ``+test=reset`` and ``+test=regs`` on the RTL and, in sign-off's gate-level runs, on the synthesized and final netlists; a probe with the reset taken out of one gate's enable failed the register unit bench
+   * - V4
+     - An enable has about 80 ps less than the hold mux's select had, and 1.0's worst setup slack was 36.5 ps
+     - moderate
+     - Every enable's slack read on the 1.0 layout: none of a bank of 8 or more is below 80 ps, so every such bank is gated and none is computed a cycle early
+     - ``make enable-slack`` on the 1.0 layout (run 008); clock-gating setup and hold at every gate in ``func`` and ``bist`` at SS and FF: +121.1 ps setup at SS and +67.0 ps hold at FF after the ECO (the flow's final report), and sign-off's slack check (signoff_005)
+   * - V5
+     - In capture a bank whose enable is 0 holds, and the 1.0 patterns load the chains by bit position, so they no longer match the 1.1 netlist
+     - moderate
+     - Scan protocol, test pin list and bank-mux patterns redone from the 1.1 netlist
+     - ``make scan-patterns``, ``make scan-bankmux`` and ``make scan-bankmux-refuses`` on the 1.1 final netlist: 31,940 bits pass, 334 mismatches with a select bit forced (signoff_005)
+   * - V6
+     - The power goals had no figures, and the estimated 95% load duty does not hold (3.4% measured on the 1.0 workload)
+     - moderate
+     - Goals set from the 1.0 power report and the measured duty, in the sign-off configuration
+     - sign-off power check on the 1.1 final netlist, ``make power-classes`` and ``make gate-duty`` (signoff_005)
