@@ -11,7 +11,8 @@ ASAP7 = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 # Classes of the cells that synthesis did not make, by name first, then by master or by net.
 CLASSES = [
-    ("clock tree", r"^(clkbuf_|clock_spine_|clock_macro_|clock_gated)"),
+    ("clock tree", r"^(clkbuf_|clock_spine_|clock_macro_|clock_gated|clock_standin_|clock_leaf_)"),
+    ("clock gate copies", r"^.*\.u_cell_copy\d+$"),
     ("port buffers", r"^port_"),
     ("scan-out buffers", r"^scan_out_buffer_"),
     ("scan-enable leaves", r"^scan_en_leaf_"),
