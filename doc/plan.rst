@@ -376,28 +376,36 @@ the ``clock_gate`` wrapper, the one place that names the cell. The register bank
 gates (Clock gating below) have ``scan_en`` on their test pin. The BIST controller's
 gate has ``test_mode`` and stops its registers while it is idle.
 
-The tree is built in three parts:
+The tree is built in four parts:
 
-- A spine of two LVT ``BUFx16f`` buffers runs from the clock pin east along the south
+- A spine of two SLVT ``BUFx24`` buffers runs from the clock pin east along the south
   edge and north to the middle of the band, on M6 and M7 with double spacing. It has
   no other load.
 - From a root buffer in the middle, the tree builder grows levels of equal depth down to
-  the taps, seven cells from the clock pin, and under each tap the leaf buffers, each
-  driving up to 64 clock pins. These cells are SLVT. With LVT cells the farthest macro
-  pin was reached at 360 ps (run 004), and with SLVT at 310 ps (run 006).
-- The macro clock pins hang on leaf buffers of their own, one at the south mouth of
-  each line-buffer channel and one beside each west-column macro, on double-spaced
-  wires. The builder balances them against the flops. The BIST clock gate stands in
-  the middle of its registers with a buffer beside it and a leaf for each 40 um square,
-  and the builder reaches the gate earlier by the delay of that branch.
+  the taps, seven cells from the clock pin, on M6 and M7. Its sinks are the gate level
+  below.
+- The gate level. Each RTL clock gate is copied once for every region of a 9 by 3 grid
+  (about 43 um squares) that holds its flops, and each copy stands at the centre of its
+  flops in that region. A region's share of 24 clock pins or fewer joins the nearest copy
+  of the same gate, and a share over 128 flops is split. Ungated flops get stand-in
+  buffers by the same rule, and each macro leaf one stand-in. Every copy and stand-in is
+  sized to the delay of the median gate (``ICGx2`` to ``ICGx8DC`` and ``BUFx4f`` to
+  ``BUFx12f``, SLVT), so the builder sees about 450 sinks of equal delay.
+- Under each copy and stand-in, one level of up to four leaf buffers (six where its
+  flops spread wide) of 32 flops at most. The macro clock pins hang on leaf buffers of their own, one at the south mouth of
+  each line-buffer channel and one beside each west-column macro, on double-spaced wires.
+
+So every flop and macro pin is ten cells from the clock pin, and a gate takes the place
+of one buffer level under a tap. With the gates copied as small as 48 flops, the builder
+had 1,019 sinks and needed one level more, which ended 381 ps from the clock pin (run
+008). The built tree reaches its latest pin at 325.3 ps with 34.2 ps of skew.
 
 ASAP7's rules allow no double-width wires on M2 to M7, so the clock rule doubles the
-spacing only. The project's clock check reads the routed layout at SS and fails
-``make signoff`` when one figure is over its limit: the latest arrival at any flop or
-macro clock pin (350 ps), the spread of those arrivals (80 ps), the spread of
-arrivals at the taps (15 ps) and the slew at any pin of the tree (60 ps). No SDC limits
-the slew on clock paths, so the 60 ps is the plan's own limit, read at SS, where the
-slews are largest.
+spacing only. The project's clock check reads the routed layout and fails ``make
+signoff`` when one figure is over its limit: the latest arrival at any flop or macro
+clock pin (350 ps), the spread of those arrivals (80 ps), the spread of arrivals at the
+taps (15 ps), and the slew at any pin of the tree, gate outputs included (60 ps), at SS
+and at TT. No SDC limits the slew on clock paths, so the 60 ps is the plan's own limit.
 
 ``rst_n`` is registered once at the south edge and fanned out through registered
 copies (``ilf_reset``). Control registers take the synchronous reset and data
