@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Enable duty of every clock gate in the sign-off power check's workload, by gated bank."""
+"""Enable duty of every clock gate in the sign-off power check's workload, by RTL gate."""
 import argparse
 import re
 import sys
@@ -24,7 +24,9 @@ if "clk" not in activity:
     sys.exit(f"FAIL: {args.activity} has no activity for clk")
 clock_rate = activity["clk"][0]
 
-# GATES BY ENABLE
+# GATES
+# The layout copies each RTL gate by region, and repair may buffer the enable on the way to the
+# copies, so the copies are grouped by the RTL gate's instance name.
 netlist = Netlist(args.netlist)
 banks = defaultdict(lambda: {"gates": 0, "flops": 0, "duty": 0.0})
 for name, (cell, pins) in netlist.cells.items():
@@ -35,7 +37,7 @@ for name, (cell, pins) in netlist.cells.items():
         sys.exit(f"FAIL: no activity for {key}")
     flops = netlist.flops_below(name)
     duty = activity[key][0] / clock_rate
-    bank = banks[pins["ENA"]]
+    bank = banks[re.sub(r"\.u_cell(_copy\d+)?$", "", name)]
     bank["gates"] += 1
     bank["flops"] += flops
     bank["duty"] += duty * flops
@@ -49,8 +51,8 @@ for enable, bank in banks.items():
 rows.sort(reverse=True)
 flops = sum(row[3] for row in rows)
 mean = sum(row[0] * row[3] for row in rows) / flops
-print(f"{len(rows)} enables, {sum(row[2] for row in rows)} gates, {flops} gated flops")
+print(f"{len(rows)} RTL gates, {sum(row[2] for row in rows)} gates in the layout, {flops} gated flops")
 print(f"mean enable duty {100 * mean:.2f}% of cycles, weighted by flops")
-print(f"{'duty':>7s} {'gates':>6s} {'flops':>6s}  enable")
+print(f"{'duty':>7s} {'gates':>6s} {'flops':>6s}  RTL gate")
 for duty, enable, gates, count in rows[:args.top]:
     print(f"{100 * duty:6.2f}% {gates:6d} {count:6d}  {enable}")
