@@ -16,6 +16,7 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 005b d1b0bb1 ECO on routed design  func/bist +49.1   0       +13.7 FF 0 [#]_   0     -             -
 006  5c2d7d1 ECO on routed design  func/bist +33.9   0       +9.8 FF  0 [#]_   0     114,720       17,327
 1.0  7d844b7 ECO on routed design  func/bist +33.9   0       +9.8 FF  0 [#]_   0     114,720       17,327
+008  ad96ea2 ECO on routed design  func/bist +32.0   0       +15.7 FF 0 [#]_   0     93,344        15,474
 ==== ======= ===================== ========= ======= ======= ======== ======== ===== ============= ===========
 
 .. [#] 429 gcell edges over a 25% reserve, all with free tracks.
@@ -25,6 +26,9 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
    area counts taps, without fill.
 .. [#] The release build, from an empty build folder: synthesis, the final DEF and the
    final netlist are byte for byte those of signoff run 003's layout (391b637).
+.. [#] Release 1.1, the register banks behind clock gates: 1,799 gcell edges over the
+   reserve after repair, all with free tracks; sign-off run 005 at 39d611f rebuilt this
+   layout byte for byte.
 
 - 001_first_synthesis.rst: the first full synthesis and placement, and the synthesis
   settings that closed placed timing (runs 001 and 002).
@@ -39,3 +43,6 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 - 007_final_reports.rst: memory paths, cell accounting and congestion of the final
   layout, read again without a change.
 - signoff_004.rst: the release run of 1.0.
+- 008_clock_gating.rst: release 1.1, the register banks behind clock gates: the enable
+  budget from the 1.0 layout, the gated tree, timing, cells, memory paths and equivalence.
+- signoff_005.rst: the first whole run of 1.1, with its figures recorded: SIGNOFF PASS.

@@ -2,16 +2,17 @@ name,figure,value
 bigfork_ilf,bench_bist_cycles,5139
 bigfork_ilf,bench_workload_cycles,96623
 bigfork_ilf,bench_workload_units,3840
-bigfork_ilf,cell_area_um2,17120.2
+bigfork_ilf,cell_area_um2,15473.7
 bigfork_ilf,core_area_um2,80792.3
 bigfork_ilf,cycles_per_unit,25.1622
 bigfork_ilf,die_area_um2,83416.3
 bigfork_ilf,excepted_endpoints,0
 bigfork_ilf,exceptions,7
-bigfork_ilf,hold_slack_ns,0.008684
+bigfork_ilf,hold_slack_ns,0.015089
+bigfork_ilf,logic_power_mw,21.2282
 bigfork_ilf,period_ns,1
-bigfork_ilf,power_mw,138.366
-bigfork_ilf,setup_slack_ns,0.036476
-bigfork_ilf,synth_cells,94712
-bigfork_ilf,timed_endpoints,138289
-bigfork_ilf,wire_length_um,1.54752e+06
+bigfork_ilf,power_mw,119.544
+bigfork_ilf,setup_slack_ns,0.03431
+bigfork_ilf,synth_cells,66014
+bigfork_ilf,timed_endpoints,139468
+bigfork_ilf,wire_length_um,1.41326e+06
