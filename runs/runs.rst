@@ -17,6 +17,7 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 006  5c2d7d1 ECO on routed design  func/bist +33.9   0       +9.8 FF  0 [#]_   0     114,720       17,327
 1.0  7d844b7 ECO on routed design  func/bist +33.9   0       +9.8 FF  0 [#]_   0     114,720       17,327
 008  ad96ea2 ECO on routed design  func/bist +32.0   0       +15.7 FF 0 [#]_   0     93,344        15,474
+1.1  a01df3a ECO on routed design  func/bist +32.0   0       +15.7 FF 0 [#]_   0     93,344        15,474
 ==== ======= ===================== ========= ======= ======= ======== ======== ===== ============= ===========
 
 .. [#] 429 gcell edges over a 25% reserve, all with free tracks.
@@ -29,6 +30,8 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 .. [#] Release 1.1, the register banks behind clock gates: 1,799 gcell edges over the
    reserve after repair, all with free tracks; sign-off run 005 at 39d611f rebuilt this
    layout byte for byte.
+.. [#] The release run of 1.1 (signoff_006), from an empty build folder: the layout of run
+   008 byte for byte.
 
 - 001_first_synthesis.rst: the first full synthesis and placement, and the synthesis
   settings that closed placed timing (runs 001 and 002).
@@ -46,3 +49,4 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 - 008_clock_gating.rst: release 1.1, the register banks behind clock gates: the enable
   budget from the 1.0 layout, the gated tree, timing, cells, memory paths and equivalence.
 - signoff_005.rst: the first whole run of 1.1, with its figures recorded: SIGNOFF PASS.
+- signoff_006.rst: the release run of 1.1: SIGNOFF PASS.
