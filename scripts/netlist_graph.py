@@ -2,39 +2,46 @@
 import re
 from collections import defaultdict
 
-OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out"}
+# Output pins of the kit's cells, the macros and the tie cells.
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out", "H", "L"}
 CLOCK_PINS = {"CLK", "clk"}
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\((\s*\{[^}]*\}\s*|\s*\\\S+\s|[^)]*?)\)")
+
+
+def read_netlist(path):
+    """Cells by name as (master, pins), and the driving pin of each net. Buses joined with braces
+    are split into one pin a bit."""
+    cells, driver = {}, {}
+    for match in INSTANCE.finditer(open(path).read()):
+        cell, name = match.group(1), match.group(2).strip().lstrip("\\")
+        if cell in ("module", "input", "output", "wire"):
+            continue
+        pins = {}
+        for pin, net in PIN.findall(match.group(3)):
+            net = net.strip()
+            if net.startswith("{"):
+                for bit, member in enumerate(reversed(net[1:-1].split(","))):
+                    pins[f"{pin}[{bit}]"] = member.strip().lstrip("\\")
+            elif net:
+                pins[pin] = net.lstrip("\\")
+        cells[name] = (cell, pins)
+        for pin, net in pins.items():
+            if pin.split("[")[0] in OUTPUT_PINS:
+                driver[net] = (name, pin)
+    return cells, driver
 
 
 class Netlist:
     def __init__(self, path):
-        text = open(path).read()
-        body = re.search(r"\bmodule\s+\S+\s*\(.*?\);(.*)\bendmodule", text, re.S)
-        if not body:
-            raise SystemExit(f"{path}: no module found")
-        self.cells = {}
-        self.driver = {}
-        self.loads = defaultdict(list)
-        statements = body.group(1).split(";")
-        for statement in statements:
-            match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", statement, re.S)
-            if not match or match.group(1) in ("input", "output", "wire", "assign", "inout"):
-                continue
-            cell, name, connections = match.groups()
-            name = name.lstrip("\\")
-            pins = {}
-            for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections):
-                net = net.lstrip("\\").strip()
-                if not net:
-                    continue
-                pins[pin] = net
-                if pin in OUTPUT_PINS or pin.startswith("rd_out"):
-                    self.driver[net] = (name, pin)
-                else:
-                    self.loads[net].append((name, pin))
-            self.cells[name] = (cell, pins)
+        self.cells, self.driver = read_netlist(path)
         if not self.cells:
             raise SystemExit(f"{path}: no cells read")
+        self.loads = defaultdict(list)
+        for name, (cell, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if pin.split("[")[0] not in OUTPUT_PINS:
+                    self.loads[net].append((name, pin))
 
     def is_flop(self, name):
         return self.cells[name][0].startswith(("DFF", "SDF"))

@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+import netlist_graph
+
 LINEBUF = "u_window.u_deblock.u_linebuf."
 DEBLOCK = "u_window.u_deblock."
 LUMA_MACROS = 10
@@ -213,30 +215,9 @@ def check_distinct(present):
 
 # NETLIST CHECKS
 # Each stage must invert exactly once (the flop's QN) and the chain order must be the listed one.
-INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\((\s*\{[^}]*\}\s*|\s*\\\S+\s|[^)]*?)\)")
-OUTPUT_PINS = {"Y", "QN", "GCLK", "rd_out", "H", "L"}
-
-
 def read_netlist(path):
-    cells, driver = {}, {}
-    for match in INSTANCE.finditer(open(path).read()):
-        cell, name = match.group(1), match.group(2).strip().lstrip("\\")
-        if cell in ("module", "input", "output", "wire"):
-            continue
-        pins = {}
-        for pin, net in PIN.findall(match.group(3)):
-            net = net.strip()
-            if net.startswith("{"):
-                for bit, member in enumerate(reversed(net[1:-1].split(","))):
-                    pins[f"{pin}[{bit}]"] = member.strip().lstrip("\\")
-            else:
-                pins[pin] = net.lstrip("\\")
-        cells[name] = (cell.split("_ASAP7")[0], pins)
-        for pin, net in pins.items():
-            if pin.split("[")[0] in OUTPUT_PINS:
-                driver[net] = (name, pin)
-    return cells, driver
+    cells, driver = netlist_graph.read_netlist(path)
+    return {name: (cell.split("_ASAP7")[0], pins) for name, (cell, pins) in cells.items()}, driver
 
 
 def trace_back(cells, driver, net):
@@ -289,7 +270,7 @@ def macro_fed(cells, driver):
             if cell.startswith("fakeram"):
                 found.add(name.rsplit(".u_macro", 1)[0])
             elif not cell.startswith(("SDFH", "ICG")):
-                stack += [value for pin, value in pins.items() if pin.split("[")[0] not in OUTPUT_PINS]
+                stack += [value for pin, value in pins.items() if pin.split("[")[0] not in netlist_graph.OUTPUT_PINS]
         return found
 
     for name, (cell, pins) in cells.items():
