@@ -24,59 +24,40 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def write_paired_job(args):
-    # Two netlists of one flow, register by register. The router's copies of a clock gate share its
-    # enable and test pins, and cloned_gates lets a paired register sit behind such a copy.
-    constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.constant))
-    lines = [
-        "input_paths:",
-        "  - ['in/gold.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
-        f"verilog_design1_top: '{args.top}'",
-        f"verilog_design2_top: '{args.top}'",
-        f"liberty_files: {quoted(args.lib)}",
-        "registers: paired",
-        "golden_x: free",
-        "cloned_gates: allow",
-        f"clock: {quoted(args.clock)}",
-        f"constants: {{{constants}}}",
-        "report_json: report.json",
-        "log_file: eqcheck.log",
-        f"threads: {args.threads}",
-        f"budget_wall_s: {args.budget}",
-    ]
-    with open(os.path.join(args.folder, "job.yaml"), "w") as job:
-        job.write("\n".join(lines) + "\n")
-
-
 def write_job(args):
-    if args.paired:
-        return write_paired_job(args)
-    kinds = set()
-    for line in open(os.path.join(args.folder, "in", "ref.findings")):
-        if line.strip():
-            kinds.add(line.split()[0])
-    open_values = sorted(kinds & OPEN_VALUES)
     constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.constant))
+    open_values = []
+    if args.paired:
+        # Two netlists of one flow, register by register. The router's copies of a clock gate share
+        # its enable and test pins, and cloned_gates lets a paired register sit behind such a copy.
+        golden = "in/gold.v"
+        claim = ["registers: paired", "golden_x: free", "cloned_gates: allow"]
+    else:
+        kinds = set()
+        for line in open(os.path.join(args.folder, "in", "ref.findings")):
+            if line.strip():
+                kinds.add(line.split()[0])
+        open_values = sorted(kinds & OPEN_VALUES)
+        golden = "in/ref.v"
+        claim = ["mode: replace", f"golden_x: {'dont_care' if open_values else 'free'}", "coarse_cells: true"]
 
     lines = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        f"  - ['{golden}', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.lib)}",
-        "mode: replace",
-        f"golden_x: {'dont_care' if open_values else 'free'}",
-        "coarse_cells: true",
+        *claim,
         f"clock: {quoted(args.clock)}",
         f"constants: {{{constants}}}",
     ]
-    hints = [path for path in ("in/stages",) if os.path.isdir(os.path.join(args.folder, path))]
-    if hints:
-        lines.append(f"hints: {quoted(hints)}")
-    else:
-        print("equiv: no stages from synthesis, so the search has no hints")
+    if not args.paired:
+        hints = [path for path in ("in/stages",) if os.path.isdir(os.path.join(args.folder, path))]
+        if hints:
+            lines.append(f"hints: {quoted(hints)}")
+        else:
+            print("equiv: no stages from synthesis, so the search has no hints")
     lines += [
         "report_json: report.json",
         "log_file: eqcheck.log",
