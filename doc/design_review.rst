@@ -255,7 +255,7 @@ the runs named below measure the built layout.
      - The clock check reads the slew at SS only, in one mode
      - moderate
      - No SDC limits clock-path slew, so the 60 ps limit is the plan's own and is read at SS, where slews are largest; FF and the other modes are not read
-     - clock check: SS and TT on the final layout since release 1.1; open: FF is not read, and the check reads the tree under the flow's constraints rather than each mode's
+     - clock check: SS, TT and FF on the final layout (TT since release 1.1, FF after it); open: the check reads the tree under the flow's constraints rather than each mode's
    * - U6
      - A binary tree of equal depth cannot have about 50 taps
      - minor

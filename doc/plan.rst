@@ -404,8 +404,9 @@ ASAP7's rules allow no double-width wires on M2 to M7, so the clock rule doubles
 spacing only. The project's clock check reads the routed layout and fails ``make
 signoff`` when one figure is over its limit: the latest arrival at any flop or macro
 clock pin (350 ps), the spread of those arrivals (80 ps), the spread of arrivals at the
-taps (15 ps), and the slew at any pin of the tree, gate outputs included (60 ps), at SS
-and at TT. No SDC limits the slew on clock paths, so the 60 ps is the plan's own limit.
+taps (15 ps), and the slew at any pin of the tree, gate outputs included (60 ps), at SS,
+TT and FF. Insertion and skew are judged at SS, and the report gives them at TT and FF
+too. No SDC limits the slew on clock paths, so the 60 ps is the plan's own limit.
 
 ``rst_n`` is registered once at the south edge and fanned out through registered
 copies (``ilf_reset``). Control registers take the synchronous reset and data

@@ -30,10 +30,9 @@ if {$corner eq "views"} {
 
 # TIMING VIEW
 # The view is timed from a copy of the mode's constraints without set_driving_cell, which would
-# otherwise count the clock port's driver into every arc. The functional view serves func and bist,
-# which time the same ports; the shift view gives the scan ports' arcs for test.
-set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
-set view [expr {$mode eq "func" ? "bigfork_ilf_$corner" : "bigfork_ilf_${mode}_$corner"}]
+# otherwise count the clock port's driver into every arc.
+set mode $::env(HANDOFF_MODE)
+set view bigfork_ilf_${mode}_$corner
 set source [open constraints/$mode.sdc]
 set text [read $source]
 close $source
@@ -44,3 +43,22 @@ read_sdc $handoff/${view}_for_view.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing
 write_timing_model -library_name $view -cell_name bigfork_ilf $handoff/$view.lib
+
+# OPERATING CONDITIONS
+# The written view has the corner's nominal process, voltage and temperature but no operating
+# conditions, so the group of the corner's first cell library is copied in after nom_voltage.
+set source [open [lindex $libraries 0]]
+set cells [read $source]
+close $source
+if {![regexp {\n\s*(operating_conditions\s*\(\s*"?(\w+)"?\s*\)\s*\{[^\}]*\})} $cells -> group conditions]} {
+    error "no operating_conditions in [lindex $libraries 0]"
+}
+set source [open $handoff/$view.lib]
+set text [read $source]
+close $source
+if {![regexp -indices {\n\s*nom_voltage[^\n]*\n} $text place]} { error "no nom_voltage in $handoff/$view.lib" }
+set at [expr {[lindex $place 1] + 1}]
+set insert "  $group\n  default_operating_conditions : $conditions;\n"
+set view_file [open $handoff/$view.lib w]
+puts -nonewline $view_file [string range $text 0 $at-1]$insert[string range $text $at end]
+close $view_file

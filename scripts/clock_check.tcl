@@ -5,11 +5,13 @@ set insertion_limit [setting CLOCK_INSERTION_PS 350]
 set skew_limit [setting CLOCK_SKEW_PS 80]
 set slew_limit [setting CLOCK_SLEW_PS 60]
 set gate_slew_limit [setting CLOCK_GATE_SLEW_PS $slew_limit]
+set fast_slew_limit [setting CLOCK_FAST_SLEW_PS $slew_limit]
 set tap_limit [setting CLOCK_TAP_SPREAD_PS 15]
 set report_file [setting CLOCK_REPORT $::env(FLOW_DIR)/reports/clock_check.txt]
 
 # DESIGN
-# The typical libraries lie beside the slow ones. The macros have one view for both.
+# The typical libraries lie beside the slow ones, and the fast ones are the flow's hold corner. The
+# macros have one view for all three.
 foreach file $::env(FLOW_LIBS) { read_liberty $file }
 set typical_libs {}
 foreach file $::env(FLOW_LIBS) {
@@ -17,12 +19,16 @@ foreach file $::env(FLOW_LIBS) {
     if {$typical ne $file} { read_liberty $typical }
     lappend typical_libs $typical
 }
+if {![llength $::env(FLOW_FAST_LIBS)]} { error "FLOW_FAST_LIBS names no library" }
+foreach file $::env(FLOW_FAST_LIBS) { read_liberty $file }
+set fast_libs [concat $::env(FLOW_FAST_LIBS) [lsearch -all -inline $::env(FLOW_LIBS) *fakeram*]]
 read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
 define_scene ss -liberty $::env(FLOW_LIBS)
 define_scene tt -liberty $typical_libs
+define_scene ff -liberty $fast_libs
 source $::env(FLOW_PLATFORM)/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -49,9 +55,25 @@ if {$routed} {
 
 # TREE WALK
 # From the clk port through buffers, inverters and clock gates down to register and macro clock pins.
-# Arrivals and slews read from the pins are the worse of the two scenes, which is always SS.
+# Arrivals and slews read from the pins are the worst of the scenes, which is always SS. TT and FF are
+# read from their own scene.
 proc slew {pin} {
     tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]
+}
+
+proc scene_slew {scene pin} {
+    with_output_to_variable text {report_slews -scenes $scene $pin}
+    set values [lmap {match value} [regexp -all -inline {:([0-9.]+)} $text] { set value }]
+    if {![llength $values]} { error "no slew at [get_full_name $pin] in $scene" }
+    tcl::mathfunc::max {*}$values
+}
+
+proc scene_arrival {scene pin} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "no rising arrival at [get_full_name $pin] in $scene"
+    }
+    return $late
 }
 
 set sinks {}
@@ -181,26 +203,40 @@ lassign [lindex $arrivals end] latest latest_pin
 set skew [expr {$latest - $earliest}]
 set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 0 }]] / [llength $arrivals]}]
 
+# The same at TT and FF, for information only.
+set corner_arrivals {}
+foreach scene {tt ff} {
+    set late [lsort -real [lmap pin $sinks { scene_arrival $scene $pin }]]
+    dict set corner_arrivals $scene [list [lindex $late end] [lindex $late 0]]
+}
+
 # SLEW
-# Every pin of the tree at SS, and at TT from the typical scene alone.
+# Every pin of the tree at SS, and at TT and FF each from its own scene.
 set slews {}
 set typical_slews {}
+set fast_slews {}
 foreach pin $clock_pins {
     lappend slews [list [slew $pin] [get_full_name $pin]]
-    with_output_to_variable text {report_slews -scenes tt $pin}
-    set values [lmap {match value} [regexp -all -inline {:([0-9.]+)} $text] { set value }]
-    lappend typical_slews [list [tcl::mathfunc::max {*}$values] [get_full_name $pin]]
+    lappend typical_slews [list [scene_slew tt $pin] [get_full_name $pin]]
+    lappend fast_slews [list [scene_slew ff $pin] [get_full_name $pin]]
 }
 set gate_typical_slews {}
-foreach item $typical_slews {
-    lassign $item value name
-    if {[regexp {^(.*)/GCLK$} $name -> gate] && [lsearch -exact $gates $gate] >= 0} { lappend gate_typical_slews $item }
+set gate_fast_slews {}
+foreach typical $typical_slews fast $fast_slews {
+    set name [lindex $typical 1]
+    if {[regexp {^(.*)/GCLK$} $name -> gate] && [lsearch -exact $gates $gate] >= 0} {
+        lappend gate_typical_slews $typical
+        lappend gate_fast_slews $fast
+    }
 }
 set slews [lsort -real -decreasing -index 0 $slews]
 set typical_slews [lsort -real -decreasing -index 0 $typical_slews]
+set fast_slews [lsort -real -decreasing -index 0 $fast_slews]
 set gate_typical_slews [lsort -real -decreasing -index 0 $gate_typical_slews]
+set gate_fast_slews [lsort -real -decreasing -index 0 $gate_fast_slews]
 set worst_slew [lindex $slews 0 0]
 set worst_typical_slew [lindex $typical_slews 0 0]
+set worst_fast_slew [lindex $fast_slews 0 0]
 
 set failures {}
 if {[llength $tap_arrivals] < 2 || $tap_spread > $tap_limit || [llength $tap_depths] != 1} { lappend failures taps }
@@ -209,14 +245,16 @@ if {$latest > $insertion_limit} { lappend failures insertion }
 if {$skew > $skew_limit} { lappend failures skew }
 if {$worst_slew > $slew_limit} { lappend failures slew }
 if {$worst_typical_slew > $slew_limit} { lappend failures "typical slew" }
-if {[llength $gate_slews] && ([lindex $gate_slews 0 0] > $gate_slew_limit || [lindex $gate_typical_slews 0 0] > $gate_slew_limit)} {
+if {$worst_fast_slew > $fast_slew_limit} { lappend failures "fast slew" }
+if {[llength $gate_slews] && ([lindex $gate_slews 0 0] > $gate_slew_limit || [lindex $gate_typical_slews 0 0] > $gate_slew_limit
+                              || [lindex $gate_fast_slews 0 0] > $gate_slew_limit)} {
     lappend failures "gate slew"
 }
 if {[llength $sinks] != $register_count} { lappend failures coverage }
 
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
-puts $report "database  $database ($estimate, SS unless marked TT)"
+puts $report "database  $database ($estimate, SS unless marked TT or FF)"
 puts $report [format "sinks     %d of %d register and macro clock pins, %d tree cells" [llength $sinks] $register_count $cells]
 puts $report [format "stages    sinks at depth %s, %d leaves, %d gates and %d stand-ins above them, %d cells out of place" \
     [join [lsort -integer [dict keys $sink_depths]] ", "] [dict size $leaves] [llength $gates] [llength $standins] \
@@ -237,8 +275,8 @@ puts $report [format "skew      %.1f ps (limit %s)" $skew $skew_limit]
 if {[llength $gates]} {
     puts $report [format "gates     %d, load %.1f to %.1f fF, sizes %s" [llength $gates] [tcl::mathfunc::min {*}$gate_loads] \
         [tcl::mathfunc::max {*}$gate_loads] [join [lmap {cell count} $gate_sizes { format "%s %d" [lindex [split $cell _] 0] $count }] ", "]]
-    puts $report [format "          output slew %.1f ps worst at %s, %.1f ps at TT (limit %s)" {*}[lindex $gate_slews 0] \
-        [lindex $gate_typical_slews 0 0] $gate_slew_limit]
+    puts $report [format "          output slew %.1f ps worst at %s, %.1f ps at TT, %.1f ps at FF (limit %s)" \
+        {*}[lindex $gate_slews 0] [lindex $gate_typical_slews 0 0] [lindex $gate_fast_slews 0 0] $gate_slew_limit]
 }
 if {[llength $standins]} {
     puts $report [format "stand-ins %d, sizes %s" [llength $standins] \
@@ -248,6 +286,22 @@ puts $report [format "slew      %.1f ps worst of %d clock-tree pins (limit %s)" 
 foreach item [lrange $slews 0 4] { puts $report [format "          %6.1f ps %s" {*}$item] }
 puts $report [format "slew TT   %.1f ps worst (limit %s)" $worst_typical_slew $slew_limit]
 foreach item [lrange $typical_slews 0 2] { puts $report [format "          %6.1f ps %s" {*}$item] }
+puts $report [format "slew FF   %.1f ps worst (limit %s)" $worst_fast_slew $fast_slew_limit]
+foreach item [lrange $fast_slews 0 2] { puts $report [format "          %6.1f ps %s" {*}$item] }
+
+# CORNERS
+# Insertion and skew are judged at SS only, slew at every corner.
+dict set corner_arrivals ss [list $latest $earliest]
+set corner_slews [dict create ss [list $worst_slew [lindex $gate_slews 0 0]] \
+    tt [list $worst_typical_slew [lindex $gate_typical_slews 0 0]] ff [list $worst_fast_slew [lindex $gate_fast_slews 0 0]]]
+puts $report "corner    insertion  skew      slew      gate slew (ps)"
+foreach scene {ss tt ff} {
+    lassign [dict get $corner_arrivals $scene] corner_latest corner_earliest
+    lassign [dict get $corner_slews $scene] corner_slew corner_gate_slew
+    puts $report [format "%-9s %-10.1f %-9.1f %-9.1f %s" [string toupper $scene] $corner_latest \
+        [expr {$corner_latest - $corner_earliest}] $corner_slew \
+        [expr {$corner_gate_slew eq "" ? "none" : [format %.1f $corner_gate_slew]}]]
+}
 foreach item [lrange $arrivals end-4 end] { puts $report [format "late      %6.1f ps %s" {*}$item] }
 puts $report [expr {[llength $failures] ? "FAIL [join $failures {, }]" : "pass"}]
 close $report
