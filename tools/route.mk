@@ -8,8 +8,8 @@ HANDOFF_DIR := build/handoff
 KLAYOUT := klayout
 
 GDS_RUN = $(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(1) -rd gds=$(2)
-HANDOFF_RUN = env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_MODE=$(if $(2),$(2),func) \
-    $(PNR_RUN) -log $(LOGS)/handoff_$(1)$(2).log flow/handoff.tcl > /dev/null
+HANDOFF_RUN = /usr/bin/time -f "$(1) %e s" -o $(LOGS)/handoff_$(1).time env HANDOFF_DIR=$(HANDOFF_DIR) \
+    HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) $(PNR_RUN) -log $(LOGS)/handoff_$(1).log flow/handoff.tcl > /dev/null
 
 .PHONY: cts global-route detail-route finish eco gds route handoff handoff-refuses clock-check clock-check-refuses check-vt
 
@@ -58,23 +58,18 @@ gds: $(FLOW_DIR)/final.gds
 route: gds
 
 # HAND-OFF VIEWS
-# Netlist, SDC per mode, LEF abstract and SPEF come from one session. Each corner's Liberty is written in
-# a session of its own, since with both loaded the fast view takes the slow clock-to-output.
-$(HANDOFF_DIR)/bigfork_ilf.v: $(FLOW_DIR)/final.odb flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	$(call HANDOFF_RUN,views)
-$(HANDOFF_DIR)/bigfork_ilf_ss.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	$(call HANDOFF_RUN,ss)
-$(HANDOFF_DIR)/bigfork_ilf_ff.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	$(call HANDOFF_RUN,ff)
-$(HANDOFF_DIR)/bigfork_ilf_shift_ss.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	$(call HANDOFF_RUN,ss,shift)
-$(HANDOFF_DIR)/bigfork_ilf_shift_ff.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	$(call HANDOFF_RUN,ff,shift)
+# Netlist, SDC per mode, LEF abstract and SPEF come from one session. Each Liberty view is written in a
+# session of its own with one corner and one mode, since with both corners loaded the fast view takes
+# the slow clock-to-output.
+HANDOFF_SESSION := $(addprefix $(HANDOFF_DIR)/bigfork_ilf,.v .lef _ss.spef _ff.spef $(MODES:%=_%.sdc))
+HANDOFF_VIEWS := $(foreach mode,$(MODES),$(foreach corner,ss ff,$(HANDOFF_DIR)/bigfork_ilf_$(mode)_$(corner).lib))
+
+$(HANDOFF_SESSION) &: $(FLOW_DIR)/final.odb flow/handoff.tcl $(MODES:%=constraints/%.sdc)
+	@mkdir -p $(HANDOFF_DIR) $(LOGS)
+	$(call HANDOFF_RUN,views,views)
+$(HANDOFF_VIEWS): $(HANDOFF_DIR)/bigfork_ilf_%.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl $(MODES:%=constraints/%.sdc)
+	@mkdir -p $(HANDOFF_DIR) $(LOGS)
+	$(call HANDOFF_RUN,$*,$(lastword $(subst _, ,$*)),$(firstword $(subst _, ,$*)))
 
 # The GDS, and the scan chains in shift order from scan_in to scan_out, for the test team.
 $(HANDOFF_DIR)/bigfork_ilf.gds: $(FLOW_DIR)/final.gds
@@ -84,11 +79,12 @@ $(HANDOFF_DIR)/bigfork_ilf_scan_chains.txt: $(FLOW_DIR)/final.odb
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/scan_chains.txt $@
 
-# The test pin list, from the RTL, the constraints of each mode and the interface document.
-$(HANDOFF_DIR)/bigfork_ilf_test_pins.txt: scripts/test_pins.py rtl/bigfork_ilf.sv rtl/ilf_regs.sv doc/interface.rst \
-    $(MODES:%=constraints/%.sdc)
+# The test pin list and the BIST pin list, from the RTL, the constraints of each mode and the
+# interface document.
+HANDOFF_PINS := $(HANDOFF_DIR)/bigfork_ilf_test_pins.txt $(HANDOFF_DIR)/bigfork_ilf_bist_pins.txt
+$(HANDOFF_PINS) &: scripts/test_pins.py $(wildcard rtl/*.sv) doc/interface.rst $(MODES:%=constraints/%.sdc)
 	@mkdir -p $(HANDOFF_DIR)
-	$(PYTHON) scripts/test_pins.py . $@
+	$(PYTHON) scripts/test_pins.py . $(HANDOFF_PINS)
 
 # The bank-mux scan patterns, as committed.
 $(HANDOFF_DIR)/bigfork_ilf_scan_patterns/patterns.txt: $(wildcard tests/cases/scan_bankmux/*)
@@ -96,31 +92,49 @@ $(HANDOFF_DIR)/bigfork_ilf_scan_patterns/patterns.txt: $(wildcard tests/cases/sc
 	@mkdir -p $(HANDOFF_DIR)
 	cp -r tests/cases/scan_bankmux $(HANDOFF_DIR)/bigfork_ilf_scan_patterns
 
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/bigfork_ilf,.v _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib .gds _scan_chains.txt \
-    _test_pins.txt _scan_patterns/patterns.txt)
+HANDOFF_FILES := $(HANDOFF_SESSION) $(HANDOFF_VIEWS) $(HANDOFF_PINS) \
+    $(addprefix $(HANDOFF_DIR)/bigfork_ilf,.gds _scan_chains.txt _scan_patterns/patterns.txt)
 handoff: $(HANDOFF_FILES)
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --proven $(FLOW_DIR)/final.v
+	@cat $(LOGS)/handoff_views.time $(patsubst $(HANDOFF_DIR)/bigfork_ilf_%.lib,$(LOGS)/handoff_%.time,$(HANDOFF_VIEWS))
 	@ls -l $(HANDOFF_DIR)
 
-# The check must refuse views that miss a port: one pin goes from a copy of the abstract.
+# The check must refuse views that miss a port (one pin goes from a copy of the abstract) and a
+# Liberty view that is missing or of the other corner. The pin lists must refuse an interface
+# document whose BIST_FAIL table differs from the RTL. Each case works on a copy of the hand-off
+# folder whose other files are links.
+HANDOFF_COPY = rm -rf $(1); mkdir -p $(1); ln -s $(abspath $(HANDOFF_DIR))/* $(1)/
 handoff-refuses: $(HANDOFF_FILES)
-	rm -rf $(HANDOFF_DIR)_cut; mkdir -p $(HANDOFF_DIR)_cut
-	ln -s $(abspath $(HANDOFF_FILES)) $(HANDOFF_DIR)_cut/
+	$(call HANDOFF_COPY,$(HANDOFF_DIR)_cut)
+	rm $(HANDOFF_DIR)_cut/bigfork_ilf.lef
 	$(PYTHON) -c "import re,sys; t=open(sys.argv[1]).read(); open(sys.argv[2],'w').write(re.sub(r'  PIN fsw_valid\n.*?  END fsw_valid\n', '', t, flags=re.S))" \
 	    $(HANDOFF_DIR)/bigfork_ilf.lef $(HANDOFF_DIR)_cut/bigfork_ilf.lef
 	! $(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)_cut --proven $(FLOW_DIR)/final.v > $(HANDOFF_DIR)_cut/check.txt
 	grep '^FAIL lef/ports .*fsw_valid' $(HANDOFF_DIR)_cut/check.txt
+	$(call HANDOFF_COPY,$(HANDOFF_DIR)_views)
+	rm $(HANDOFF_DIR)_views/bigfork_ilf_func_ff.lib $(HANDOFF_DIR)_views/bigfork_ilf_bist_ff.lib
+	ln -s $(abspath $(HANDOFF_DIR))/bigfork_ilf_bist_ss.lib $(HANDOFF_DIR)_views/bigfork_ilf_bist_ff.lib
+	! $(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)_views --proven $(FLOW_DIR)/final.v > $(HANDOFF_DIR)_views/check.txt
+	grep '^FAIL lib_func_ff/file' $(HANDOFF_DIR)_views/check.txt
+	grep '^FAIL lib_bist_ff/conditions .*PVT_0P63V_100C' $(HANDOFF_DIR)_views/check.txt
+	rm -rf $(HANDOFF_DIR)_bist; mkdir -p $(HANDOFF_DIR)_bist
+	sed 's/^18          ``u_edge_params``/19          ``u_edge_params``/' doc/interface.rst > $(HANDOFF_DIR)_bist/interface.rst
+	! $(PYTHON) scripts/test_pins.py . $(HANDOFF_DIR)_bist/test_pins.txt $(HANDOFF_DIR)_bist/bist_pins.txt \
+	    --interface $(HANDOFF_DIR)_bist/interface.rst 2> $(HANDOFF_DIR)_bist/check.txt
+	grep 'BIST_FAIL bit 18 .*u_edge_params' $(HANDOFF_DIR)_bist/check.txt
 
 # CHECKS
-# Insertion, skew and slew of the tree at SS, slew at TT too, and the clock gates with their stand-ins.
-# CLOCK_DB picks another database, and the limits may be set lower to see the check fail.
+# Insertion, skew and slew of the tree at SS, slew at TT and FF too, and the clock gates with their
+# stand-ins. CLOCK_DB picks another database, and the limits may be set lower to see the check fail.
 CLOCK_DB ?= $(FLOW_DIR)/final.odb
 clock-check: $(CLOCK_DB)
-	CLOCK_DB=$(CLOCK_DB) $(PNR_RUN) -log $(LOGS)/clock_check.log scripts/clock_check.tcl > /dev/null; \
-	    status=$$?; cat $(FLOW_DIR)/reports/clock_check.txt; exit $$status
+	@rm -f $(FLOW_DIR)/reports/clock_check.txt
+	CLOCK_DB=$(CLOCK_DB) /usr/bin/time -f "clock_check %e s" -o $(LOGS)/clock_check.time \
+	    $(PNR_RUN) -log $(LOGS)/clock_check.log scripts/clock_check.tcl > /dev/null; \
+	    status=$$?; cat $(FLOW_DIR)/reports/clock_check.txt $(LOGS)/clock_check.time; exit $$status
 
-# The check must fail once the skew limit lies below the measured skew, and once the limit on the
-# gates' output slew lies below what the gates give.
+# The check must fail once the skew limit lies below the measured skew, once the limit on the gates'
+# output slew lies below what the gates give, and once the FF slew limit lies below the FF slew.
 clock-check-refuses: $(CLOCK_DB)
 	! env CLOCK_DB=$(CLOCK_DB) CLOCK_SKEW_PS=5 CLOCK_REPORT=$(FLOW_DIR)/reports/clock_check_refuses.txt \
 	    $(PNR_RUN) -log $(LOGS)/clock_check_refuses.log scripts/clock_check.tcl > /dev/null
@@ -128,6 +142,9 @@ clock-check-refuses: $(CLOCK_DB)
 	! env CLOCK_DB=$(CLOCK_DB) CLOCK_GATE_SLEW_PS=10 CLOCK_REPORT=$(FLOW_DIR)/reports/clock_check_refuses_gates.txt \
 	    $(PNR_RUN) -log $(LOGS)/clock_check_refuses_gates.log scripts/clock_check.tcl > /dev/null
 	grep '^FAIL .*gate slew' $(FLOW_DIR)/reports/clock_check_refuses_gates.txt
+	! env CLOCK_DB=$(CLOCK_DB) CLOCK_FAST_SLEW_PS=30 CLOCK_REPORT=$(FLOW_DIR)/reports/clock_check_refuses_fast.txt \
+	    $(PNR_RUN) -log $(LOGS)/clock_check_refuses_fast.log scripts/clock_check.tcl > /dev/null
+	grep '^FAIL fast slew$$' $(FLOW_DIR)/reports/clock_check_refuses_fast.txt
 
 check-vt: $(FLOW_DIR)/final.v
 	$(PYTHON) scripts/check_vt.py $<
