@@ -145,11 +145,11 @@ signoff: route
 	@status=0; \
 	for check in gate-table equiv-synth equiv-synth-refuses equiv-placed equiv-refuses equiv-final \
 	    equiv-final-refuses clock-check clock-check-refuses check-vt check-layout scan-shift scan-patterns \
-	    scan-bankmux scan-bankmux-refuses xcheck; do \
+	    scan-bankmux scan-bankmux-refuses xcheck cell-count cell-count-refuses; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(SIGNOFF) run signoff/bigfork_ilf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for check in power-classes gate-duty; do \
+	for check in power-classes gate-duty repair-causes hold-drift; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -71,7 +71,15 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist written with the final database")
     parser.add_argument("stages", nargs="+", help="STAGE=LIST, cell lists of the stage databases in flow order, the final last")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--max", action="append", default=[], metavar="GROUP=COUNT",
+                        help="most cells of a group: routed (all final cells), hold (hold buffers) or scan-enable (its classes)")
     args = parser.parse_args()
+    limits = {}
+    for item in args.max:
+        group, _, count = item.partition("=")
+        if group not in ("routed", "hold", "scan-enable") or not count.isdigit():
+            sys.exit(f"count_cells: cannot read the limit '{item}'")
+        limits[group] = int(count)
 
     synthesis = netlist(args.synth)
     written = netlist(args.netlist)
@@ -164,6 +172,12 @@ def main():
     lines.append("patterns   " + "; ".join(f"{label} {pattern}" for label, pattern in CLASSES))
     lines.append("           synthesis cells kept: name in the synthesized netlist; scan-enable trunk: buffer or inverter")
     lines.append("           reached from scan_en through buffers and inverters; cloned cells: a synthesis name with _N")
+    counts = {"routed": total, "hold": sum(table.get("hold buffers", {}).values()),
+              "scan-enable": sum(sum(stages_of.values()) for group, stages_of in table.items() if group.startswith("scan-enable"))}
+    for group, most in limits.items():
+        lines.append(f"limit      {group} {counts[group]} of at most {most}")
+        if counts[group] > most:
+            failures.append(f"{group}: {counts[group]} cells, over the limit of {most}")
     for text in failures:
         lines.append(f"FAIL {text}")
     lines.append("FAIL" if failures else "pass")

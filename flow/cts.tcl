@@ -170,7 +170,7 @@ proc bisect {group parts} {
     concat [bisect [lrange $sorted 0 $cut-1] $first] [bisect [lrange $sorted $cut end] [expr {$parts - $first}]]
 }
 
-# Sinks are {pin x y}. A square with 24 clock pins or fewer of a driver hands them to the nearest group
+# A square with 24 clock pins or fewer of a driver hands them to the nearest group
 # of the same driver, which keeps lightly loaded copies out. A group over four leaves' load, or over
 # 120 um of half perimeter, is cut along its longer side until each part fits.
 proc sink_groups {sinks} {
@@ -211,6 +211,20 @@ proc split_group {group load span_limit} {
     concat {*}[lmap half [bisect $group 2] { split_group $half $load $span_limit }]
 }
 
+# Sinks are {iterm x y}, the input pins of a net with their places. With registers set, only register
+# clock pins count.
+proc net_sinks {net {registers 0}} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {$registers && ![get_property [sta::db_to_sta_pin $iterm] is_register_clock]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm [microns $x] [microns $y]]
+    }
+    return $sinks
+}
+proc sink_pins {group} { lmap sink $group { sta::db_to_sta_pin [lindex $sink 0] } }
+
 # GATE COPIES
 # A copy shares the enable and test pins of its gate and is placed at the centre of its flops. The
 # flops keep their gate's enable, so copying changes no function.
@@ -221,14 +235,8 @@ foreach inst [$block getInsts] {
 }
 foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm [microns $x] [microns $y]]
-    }
     set copy 0
-    foreach group [sink_groups $sinks] {
+    foreach group [sink_groups [net_sinks $output]] {
         if {$copy} {
             set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$copy]
             set net [odb::dbNet_create $block [$output getName]_copy$copy]
@@ -253,16 +261,10 @@ puts "cts: [llength $gates] clock gates placed as $gate_count copies"
 # Ungated flops and the macro leaves get a buffer in the gates' place, so that every clock pin is the
 # same number of cells below the taps. Each is sized to the gates' delay below.
 set standin_cell BUFx4f_ASAP7_75t_R
-set sinks {}
-foreach pin [get_pins -of_objects [get_nets $tree_root] -filter "direction == input"] {
-    if {![get_property $pin is_register_clock]} continue
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend sinks [list $pin [microns $x] [microns $y]]
-}
 set index 0
-foreach group [sink_groups $sinks] {
+foreach group [sink_groups [net_sinks [$block findNet $tree_root] 1]] {
     lappend gate_level [sta::sta_to_db_inst [insert_buffer -buffer_cell $standin_cell -location [centre $group] \
-        -load_pins [lmap sink $group { lindex $sink 0 }] -buffer_name clock_standin_${index}_ -net_name clock_standin_${index}_]]
+        -load_pins [sink_pins $group] -buffer_name clock_standin_${index}_ -net_name clock_standin_${index}_]]
     incr index
 }
 proc output_net {inst} {
@@ -283,19 +285,12 @@ detailed_placement
 set leaf_count 0
 set leaf_fanout {}
 foreach name $leaf_nets {
-    set net [$block findNet $name]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list [sta::db_to_sta_pin $iterm] [microns $x] [microns $y]]
-    }
-    set groups [split_group $sinks $leaf_load $leaf_span]
+    set groups [split_group [net_sinks [$block findNet $name]] $leaf_load $leaf_span]
     dict incr leaf_fanout [llength $groups]
     foreach group $groups {
         set count [llength $group]
         set cell [expr {$count > 36 ? "BUFx24" : $count > 24 ? "BUFx16f" : $count > 8 ? "BUFx12f" : "BUFx8"}]_ASAP7_75t_SL
-        insert_buffer -buffer_cell $cell -location [centre $group] -load_pins [lmap sink $group { lindex $sink 0 }] \
+        insert_buffer -buffer_cell $cell -location [centre $group] -load_pins [sink_pins $group] \
             -buffer_name clock_leaf_${leaf_count}_ -net_name clock_leaf_${leaf_count}_
         incr leaf_count
     }
@@ -307,9 +302,10 @@ detailed_placement
 # Each gate takes the size whose delay, at the slew that a tap gives, comes nearest the median gate's
 # at ICGx5p33DC, with its output slew held to 40 ps at SS. Light copies then take ICGx2 and heavy ones
 # ICGx8DC. With ICGx4 as the reference the gates took 30 ps, and the latest flop came 12 ps later. The
-# stand-ins pick from buffers of every Vt the same way. All are then fixed, so repair leaves them as they are. Their clock inputs are taken off the
-# spine while they are sized, because each size change on that net of a thousand pins retimed all of
-# it: the stage took 29 minutes that way, against a minute and a half.
+# stand-ins pick from buffers of every Vt the same way. All are then fixed, so repair leaves them as
+# they are. Their clock inputs are taken off the spine while they are sized, because each size change
+# on that net of a thousand pins retimed all of it: the stage took 29 minutes that way, against a
+# minute and a half.
 estimate_parasitics -placement
 set tap_slew 35
 proc arc {inst} {
@@ -480,15 +476,22 @@ set enables [enables_by_sink $gate_level]
 
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+source flow/hold.tcl
+write_hold_slacks $::env(FLOW_DIR)/reports/7_cts/hold_before.txt
+# The ECO's 10 ps and 3.5 ps for the drift from this estimate to the routed hold at one end in a
+# hundred (run 009).
+repair_hold 13
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+write_hold_slacks $::env(FLOW_DIR)/reports/7_cts/hold_after.txt
 
 set moved 0
-dict for {name enable} [enables_by_sink $gate_level] {
+set repaired [enables_by_sink $gate_level]
+dict for {name enable} $repaired {
     if {![dict exists $enables $name] || [dict get $enables $name] ne $enable} { incr moved }
 }
-if {$moved || [dict size $enables] != [dict size [enables_by_sink $gate_level]]} {
+if {$moved || [dict size $enables] != [dict size $repaired]} {
     error "cts: repair moved $moved clock pins to another gate"
 }
 

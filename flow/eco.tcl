@@ -31,6 +31,8 @@ proc net_pins {} {
 # The finished layout's parasitics are read, not extracted, since extraction drops the router's
 # patches from the wires and those would then be written out without them.
 read_spef $::env(FLOW_DIR)/10_finish.spef
+source flow/hold.tcl
+write_hold_slacks $reports/hold_before.txt
 set before [open $reports/before.txt w]
 puts $before "setup [sta::time_sta_ui [sta::worst_slack_cmd max]] hold [sta::time_sta_ui [sta::worst_slack_cmd min]]"
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -44,9 +46,11 @@ set old_pins [net_pins]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-# Hold keeps 10 ps in hand, because flat timing at the SoC reads hold inside a block a few ps worse.
-repair_timing -hold -hold_margin 10
+# Hold keeps 10 ps in hand: flat timing at the SoC reads hold inside a block up to 6 ps worse, the
+# ECO's own estimate moved by up to 2.5 ps once routed, and sign-off read 0.6 ps less than the flow.
+repair_hold 10
 detailed_placement
+write_hold_slacks $reports/hold_after.txt
 set touched 0
 dict for {name terms} [net_pins] {
     if {[dict exists $old_pins $name] && [dict get $old_pins $name] eq $terms} continue
@@ -78,6 +82,10 @@ puts $summary "nets touched $touched"
 puts $summary "router violations $markers"
 puts $summary "wiring faults [check_wiring]"
 close $summary
+
+# The routed hold, under the flow's own constraint like the lists before it.
+extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing
+write_hold_slacks $reports/hold_final.txt
 
 set stage 11_eco
 set parasitics {extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules -for_timing}

@@ -22,13 +22,19 @@ puts $routing
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+source flow/hold.tcl
+write_hold_slacks $reports/hold_before.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+# The ECO's 10 ps and 3.5 ps for the drift from the global routes to the routed hold at one end in a
+# hundred (run 009).
+repair_hold 13
 detailed_placement
 with_output_to_variable rerouting {global_route -end_incremental}
 puts $rerouting
+estimate_parasitics -global_routing
+write_hold_slacks $reports/hold_after.txt
 check_placement -verbose
 
 write_db $::env(FLOW_DIR)/8_global_route.odb

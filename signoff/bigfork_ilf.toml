@@ -89,3 +89,27 @@ min = 0.0
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0
+
+# RELEASE 1.2 TARGETS
+# Area recovery in scan, the scan-enable tree and hold repair, at no cost in power. The counts of routed
+# cells, hold buffers and scan-enable buffers are the project's own (make cell-count).
+[[goal]]
+figure = "cell_area_um2"
+max = 14800
+
+[[goal]]
+figure = "power_mw"              # release 1.1's figure
+max = 119.5
+
+[[goal]]
+figure = "logic_power_1_2_mw"    # release 1.1's figure
+value = "power_mw - macro_power_mw"
+max = 21.2
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.080
