@@ -13,6 +13,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 MACROS := fakeram_256x128 fakeram_256x64 fakeram7_128x64
 
 export FLOW_DIR := build/flow
+export FLOW_HOOKS := tools/pnr_hooks.tcl
 export FLOW_PLATFORM := $(PLATFORM_DIR)
 export FLOW_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
     $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(addprefix $(LEF_DIR)/,$(addsuffix .lef,$(MACROS)))

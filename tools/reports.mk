@@ -7,7 +7,7 @@ CELL_STAGES := 1_floorplan 4_place 5_scan_stitch 6_detail_place 7_cts 8_global_r
 CONGESTION_BOX ?= 193.8 115.1 196.1 117.4
 
 .PHONY: memory-paths memory-paths-refuses enable-slack enable-slack-refuses cell-count cell-count-refuses \
-    congestion-picture
+    repair-causes hold-drift congestion-picture
 
 # MEMORY PATHS
 memory-paths:
@@ -46,7 +46,9 @@ enable-slack-refuses:
 	grep '^FAIL no scan flops' $(REPORTS_DIR)/refuses/enable/enable_slack.txt
 
 # CELL ACCOUNTING
-# Each stage's database is listed in a session of its own, since a session holds one design.
+# Each stage's database is listed in a session of its own, since a session holds one design. The
+# release's limits on routed cells, hold buffers and scan-enable buffers fail the target when over.
+CELL_LIMITS := --max routed=84000 --max hold=5000 --max scan-enable=1000
 cell-count:
 	@mkdir -p $(REPORTS_DIR)/cells $(REPORTS_DIR)/logs
 	@for stage in $(CELL_STAGES); do \
@@ -54,15 +56,40 @@ cell-count:
 	        $(PNR_RUN) -log $(REPORTS_DIR)/logs/cells_$$stage.log flow/list_cells.tcl > /dev/null || exit 1; \
 	done
 	$(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/final.v \
-	    --out $(REPORTS_DIR)/cell_count.txt $(foreach stage,$(CELL_STAGES),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt)
+	    --out $(REPORTS_DIR)/cell_count.txt $(CELL_LIMITS) $(foreach stage,$(CELL_STAGES),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt)
 
-# The accounting must fail on a netlist that is not the final database's.
+# The accounting must fail on a netlist that is not the final database's, and on a hold limit below
+# the count.
 cell-count-refuses:
 	@mkdir -p $(REPORTS_DIR)/refuses/cells
 	! $(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/6_detail_place.v \
 	    --out $(REPORTS_DIR)/refuses/cells/cell_count.txt \
 	    $(foreach stage,$(CELL_STAGES),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt) > /dev/null
 	grep '^FAIL database and netlist differ' $(REPORTS_DIR)/refuses/cells/cell_count.txt
+	! $(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/final.v \
+	    --out $(REPORTS_DIR)/refuses/cells/cell_limit.txt --max hold=10 \
+	    $(foreach stage,$(CELL_STAGES),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt) > /dev/null
+	grep '^FAIL hold: .* over the limit of 10' $(REPORTS_DIR)/refuses/cells/cell_limit.txt
+
+# REPAIR BUFFERS AND HOLD DRIFT
+# The repair buffers of the final netlist by the stage that made them and what they serve, from the
+# stage lists of the cell accounting. The hold drift compares each stage's hold slack after its repair
+# with the next estimate and with the routed one.
+repair-causes:
+	@test -f $(REPORTS_DIR)/cells/final.txt || { echo "repair-causes: run make cell-count first"; exit 1; }
+	cd scripts && $(PYTHON) repair_causes.py --netlist ../$(FLOW_DIR)/final.v --def ../$(FLOW_DIR)/final.def \
+	    $(foreach stage,$(CELL_STAGES),$(stage)=../$(REPORTS_DIR)/cells/$(stage).txt) > ../$(REPORTS_DIR)/repair_causes.txt; \
+	    status=$$?; cat ../$(REPORTS_DIR)/repair_causes.txt; exit $$status
+
+HOLD_LISTS := $(FLOW_DIR)/reports
+hold-drift:
+	$(PYTHON) scripts/hold_drift.py \
+	    tree=$(HOLD_LISTS)/7_cts/hold_after.txt:global_route=$(HOLD_LISTS)/8_global_route/hold_before.txt \
+	    global_route=$(HOLD_LISTS)/8_global_route/hold_after.txt:routed=$(HOLD_LISTS)/11_eco/hold_before.txt \
+	    eco=$(HOLD_LISTS)/11_eco/hold_after.txt:routed_again=$(HOLD_LISTS)/11_eco/hold_final.txt \
+	    tree=$(HOLD_LISTS)/7_cts/hold_after.txt:final=$(HOLD_LISTS)/11_eco/hold_final.txt \
+	    global_route=$(HOLD_LISTS)/8_global_route/hold_after.txt:final=$(HOLD_LISTS)/11_eco/hold_final.txt \
+	    > $(REPORTS_DIR)/hold_drift.txt; status=$$?; cat $(REPORTS_DIR)/hold_drift.txt; exit $$status
 
 # CONGESTION PICTURE
 # The picture is committed as doc/congestion.png. The figures beside it count the final wires in the box.

@@ -14,14 +14,14 @@ HANDOFF_RUN = /usr/bin/time -f "$(1) %e s" -o $(LOGS)/handoff_$(1).time env HAND
 .PHONY: cts global-route detail-route finish eco gds route handoff handoff-refuses clock-check clock-check-refuses check-vt
 
 # CLOCK TREE
-$(eval $(call stamp,cts,flow/cts.tcl flow/corners.tcl flow/mode_timing.tcl tools/flow.mk constraints/flow.sdc $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/6_detail_place.odb,$(FLOW_FAST_LIBS)))
+$(eval $(call stamp,cts,flow/cts.tcl flow/hold.tcl $(FLOW_HOOKS) flow/corners.tcl flow/mode_timing.tcl tools/flow.mk constraints/flow.sdc $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/6_detail_place.odb,$(FLOW_FAST_LIBS)))
 $(FLOW_DIR)/7_cts.odb: $(STAMPS)/cts.sha
 	$(call PNR_STAGE,cts)
 cts: $(FLOW_DIR)/7_cts.odb
 	@cat $(FLOW_DIR)/reports/7_cts/timing.txt
 
 # GLOBAL ROUTE
-$(eval $(call stamp,global_route,flow/global_route.tcl flow/corners.tcl flow/mode_timing.tcl tools/flow.mk constraints/flow.sdc $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/7_cts.odb,$(FLOW_FAST_LIBS)))
+$(eval $(call stamp,global_route,flow/global_route.tcl flow/hold.tcl $(FLOW_HOOKS) flow/corners.tcl flow/mode_timing.tcl tools/flow.mk constraints/flow.sdc $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/7_cts.odb,$(FLOW_FAST_LIBS)))
 $(FLOW_DIR)/8_global_route.odb: $(STAMPS)/global_route.sha
 	$(call PNR_STAGE,global_route)
 global-route: $(FLOW_DIR)/8_global_route.odb
@@ -42,7 +42,7 @@ finish: $(FLOW_DIR)/10_finish.odb
 $(FLOW_DIR)/10_finish.spef: $(FLOW_DIR)/10_finish.odb ;
 
 # ECO ON THE ROUTED DATABASE
-$(eval $(call stamp,eco,flow/eco.tcl flow/corners.tcl flow/mode_timing.tcl tools/flow.mk constraints/flow.sdc $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/10_finish.odb $(FLOW_DIR)/10_finish.spef,$(FLOW_FAST_LIBS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/hold.tcl $(FLOW_HOOKS) flow/corners.tcl flow/mode_timing.tcl tools/flow.mk constraints/flow.sdc $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/10_finish.odb $(FLOW_DIR)/10_finish.spef,$(FLOW_FAST_LIBS)))
 $(FLOW_DIR)/11_eco.odb: $(STAMPS)/eco.sha
 	$(call PNR_STAGE,eco)
 eco: $(FLOW_DIR)/11_eco.odb
