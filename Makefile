@@ -78,7 +78,7 @@ check-floorplan: $(FLOW_DIR)/6_detail_place.def
 	$(PYTHON) flow/check_floorplan.py $<
 
 # The same targets on the finished layout.
-.PHONY: check-layout
+.PHONY: check-layout check-layout-refuses
 check-layout: $(FLOW_DIR)/final.def
 	$(PYTHON) flow/check_floorplan.py $< > $(FLOW_DIR)/reports/check_layout.txt; \
 	    status=$$?; cat $(FLOW_DIR)/reports/check_layout.txt; exit $$status
@@ -90,6 +90,21 @@ check-floorplan-refuses: $(TURN_FROM)
 	sed -E '/u_lbuf_chroma_0[.]u_macro fakeram/s/\) S ;/) N ;/' $< > $(FLOW_DIR)/turned/turned.def
 	! $(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/turned/turned.def > $(FLOW_DIR)/turned/check.txt
 	grep '^FAIL row/orientation .*u_lbuf_chroma_0=N' $(FLOW_DIR)/turned/check.txt
+
+# The leaf rule must refuse a chain that leaves a leaf and comes back: two flops of chain 0 in
+# different leaves trade their chain links in a copy of the final layout.
+SWAP_FLOPS ?= 100 1000
+check-layout-refuses: $(FLOW_DIR)/final.def
+	mkdir -p $(FLOW_DIR)/swapped
+	$(PYTHON) -c "import re, sys; \
+	    names = next(line for line in open(sys.argv[2]) if line.startswith('chain 0 ')).split()[3:]; \
+	    a, b = (names[int(n)] for n in sys.argv[4:]); \
+	    swap = {f'( {x} {pin} )': f'( {y} {pin} )' for x, y in ((a, b), (b, a)) for pin in ('SI', 'QN')}; \
+	    text = re.sub('|'.join(map(re.escape, swap)), lambda m: swap[m.group(0)], open(sys.argv[1]).read()); \
+	    open(sys.argv[3], 'w').write(text)" $< $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/swapped/swapped.def $(SWAP_FLOPS)
+	! $(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/swapped/swapped.def > $(FLOW_DIR)/swapped/check.txt
+	rm $(FLOW_DIR)/swapped/swapped.def
+	grep '^FAIL scan/leaf_runs' $(FLOW_DIR)/swapped/check.txt
 
 # Synthesis through the stitched global placement, held to the constraint, macro and supply checks.
 ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
@@ -118,7 +133,8 @@ early: placed-def
 
 clean:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def \
-	    $(FLOW_DIR)/*.v $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.json $(FLOW_DIR)/*.txt $(FLOW_DIR)/*.png $(FLOW_DIR)/turned
+	    $(FLOW_DIR)/*.v $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.json $(FLOW_DIR)/*.txt $(FLOW_DIR)/*.png $(FLOW_DIR)/turned \
+	    $(FLOW_DIR)/swapped
 
 # MODEL, BENCH AND SIGN-OFF
 include model/model.mk
@@ -145,7 +161,7 @@ signoff: route
 	@status=0; \
 	for check in gate-table equiv-synth equiv-synth-refuses equiv-placed equiv-refuses equiv-final \
 	    equiv-final-refuses clock-check clock-check-refuses check-vt check-layout scan-shift scan-patterns \
-	    scan-bankmux scan-bankmux-refuses xcheck cell-count cell-count-refuses; do \
+	    scan-bankmux scan-bankmux-refuses xcheck cell-count cell-count-refuses check-layout-refuses chain-report; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(SIGNOFF) run signoff/bigfork_ilf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \

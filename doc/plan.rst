@@ -483,9 +483,9 @@ Test
 ----
 
 - Full scan, twelve chains within 5% of each other. Flops are mapped to ``DFFHQNx1``,
-  swapped to ``SDFHx1`` after the floorplan and stitched by location after global
-  placement. ``SDFHx1`` has only ``QN``, so chains invert. No register has an
-  asynchronous reset.
+  swapped to ``SDFHx1`` after the floorplan, stitched by location after global
+  placement and stitched again by clock leaf in the tree stage (Scan chains below).
+  ``SDFHx1`` has only ``QN``, so chains invert. No register has an asynchronous reset.
 - ``scan_en`` selects shift, opens every register-bank gate and also blocks every SRAM
   write, so that capture cycles can write and read the macros through the bank muxes.
   In capture the bank gates follow their enables. ``test_mode`` is 1 through scan test
@@ -497,6 +497,65 @@ Test
 - In ``func`` the collar select is held functional by case analysis on the select
   register. ``bist`` and the flow's constraints leave it free, so the select, both
   collar inputs and the 50 ps macro input hold are timed and repaired at speed.
+
+Scan chains
+~~~~~~~~~~~
+
+The first stitch orders each chain by position in a vertical strip of the block, before the
+flops have clock leaves. In release 1.1 most chain neighbours therefore hung on different
+leaves, and wherever the capturing leaf was the later one the shift path needed a hold
+buffer. Run 008 found 7,291 of the 12,563 hold buffers on scan-in pins.
+
+The tree stage stitches the chains again once the tree is built, before repair
+(``flow/scan_restitch.tcl``):
+
+- Each leaf goes whole to one chain. The ``scan_in`` pins sit together in the southwest
+  corner and the ``scan_out`` pins near the middle of the south edge, so we cut the leaves
+  into twelve wedges of equal flop count around the point between the two groups, and each
+  chain runs out along its wedge and back. Only the leaf where two wedges meet is divided.
+- The leaves of a chain follow a short path between its two pins. In that search a step
+  into a leaf that the clock reaches later costs 5 um of wire for each ps of skew, since
+  only that direction can need a hold buffer. It leaves 51 of the 1,120 crossings going
+  into a leaf more than 5 ps later (135 without the price), for no more wire.
+- Within a leaf the flops follow a short path from the previous flop toward the next leaf.
+- The old links go, with the buffers and inverters that repair had put on them. ``SI`` takes
+  the previous flop's ``QN`` as before, and ``scan_en`` keeps its connections.
+- The chain file is written again, so the scan shift, the bank-mux patterns and the
+  hand-off follow the new order.
+
+``make check-layout`` holds the order on the final layout. Repair behind the tree may hand a
+flop to a sibling leaf (another leaf of the same gate copy or stand-in, at equal arrival),
+which the leaf rule accepts for a few flops:
+
+=============== ===================================================== ====================
+Rule            Limit                                                 Final layout
+=============== ===================================================== ====================
+chain lengths   within 5%                                             1,799 to 1,800
+leaf entries    every chain enters each leaf once, with at most 24    6 flops handed over
+                flops handed to a sibling leaf
+chain ends      first and last flop within 400 um of their pins       172 um
+hops            none over 150 um between neighbours                   95.4 um
+=============== ===================================================== ====================
+
+The placed layout has no tree, so the check skips the leaf rule there. The limits on ends and
+hops are wide enough for the stitch by location as well, whose eastern chains start 376 um
+from their pins and hop up to 125 um.
+
+The chains come out 38% longer, because the flops of a leaf lie among those of other leaves.
+Against release 1.1 (``make chain-report``, ``make cell-count``):
+
+========================================= ================= ================
+Figure                                    1.1               stitched by leaf
+========================================= ================= ================
+leaf crossings                            17,499            1,129
+chain wire                                50,970 um         70,113 um
+hold violations at the tree stage         7,720             774
+hold buffers: tree, global route, ECO     8,498, 1,435,     1,619, 400, 519
+                                          2,625
+hold buffers in all                       12,563            2,543
+routed cells                              93,344            81,947
+worst setup, hold after the ECO           +32.0, +15.7 ps   +23.6, +16.4 ps
+========================================= ================= ================
 
 Timing budgets
 --------------
@@ -514,3 +573,11 @@ on the macro Liberty are estimates.
   clock arrival at the block's registers, so the tree's insertion does not enter them. ``fsw_ready`` alone feeds logic:
   after the 550 ps budget and the uncertainty, 420 ps remain for the load enables of
   the 188 output registers.
+- Hold: 8 ps of uncertainty, at FF and at SS. Repair adds delay only at ends under its
+  margin, and only with the RVT delay cells ``HB1xp67`` to ``HB4xp67``, which give 1.4
+  to 2 times the early delay per area of ``BUFx2``. The ECO keeps 10 ps in hand, because
+  flat timing at the SoC reads hold inside a block up to 6 ps worse, the ECO's own
+  estimate moved by up to 2.5 ps once routed, and sign-off read 0.6 ps less than the
+  flow. The tree and global-route stages repair to 13 ps, that margin and the drift from
+  their estimates to the routed hold at one end in a hundred (3.5 ps on the layout of
+  release 1.1, run 009).

@@ -3,6 +3,7 @@ import json
 import os
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 HALO = 2.0
@@ -12,6 +13,13 @@ FROZEN_CORE = (402.192, 200.880)
 PLACED_UTILIZATION_MAX = 0.60
 CHAINS = 12
 CHAIN_SPREAD = 0.05
+# Both limits also pass the stitch by location of the placed layout, whose eastern chains start up to
+# 376 um from the scan_in pins in the southwest corner and hop up to 125 um.
+CHAIN_END_UM = 400.0
+CHAIN_HOP_UM = 150.0
+# Repair at the tree stage hands a few flops to a sibling leaf of equal arrival after the stitch by
+# leaf (6 in the first run), so up to two a chain are accepted.
+CHAIN_HANDED_MAX = 24
 SIGNAL_LAYERS = [f"M{n}" for n in range(1, 8)]
 ROW_ORDER = ([f"u_lbuf_chroma_{n}" for n in range(4)] + [f"u_lbuf_luma_{n}" for n in range(10)]
              + [f"u_lbuf_chroma_{n}" for n in range(4, 8)])
@@ -211,10 +219,11 @@ def main():
                 found.append((inst, pin))
         return found
 
-    lengths, chained = [], set()
+    lengths, chained, orders = [], set(), []
     for index in range(CHAINS):
         net = net_of.get(("PIN", f"scan_in[{index}]"))
         length, broken = 0, "no scan_in net"
+        orders.append([])
         while net:
             targets = [t for t in follow(net, set()) if t[1] == "SI" or t == ("PIN", f"scan_out[{index}]")]
             if len(targets) != 1:
@@ -228,6 +237,7 @@ def main():
                 broken = f"{inst} twice"
                 break
             chained.add(inst)
+            orders[-1].append(inst)
             length += 1
             net = net_of.get((inst, "QN"))
         lengths.append(length)
@@ -235,6 +245,69 @@ def main():
     spread = (max(lengths) - min(lengths)) / max(max(lengths), 1)
     check("scan/balance", spread <= CHAIN_SPREAD, f"lengths {min(lengths)} to {max(lengths)} ({100 * spread:.1f}%)")
     check("scan/coverage", chained == scan_cells, f"{len(chained)} of {len(scan_cells)} flops on chains")
+
+    # CHAIN ORDER
+    # A flop's leaf is the net on its clock pin, and a tree gives every flop a buffer there. Before the
+    # tree the chains keep the stitch order of placement, so the leaf rule is left out.
+    centres = {n: ((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for n, _, b in cells}
+    leaves = {n: net_of.get((n, "CLK")) for n in scan_cells}
+    buffered = {n for n, net in leaves.items() if re.match(r"(CK)?BUF", masters.get(drivers.get(net, ("", ""))[0], ""))}
+    unclocked = sorted(n for n, net in leaves.items() if net is None)
+    if not buffered and not unclocked:
+        print(f"skip {'scan/leaf_runs':22} no clock tree in this layout, so no leaves to hold the chains to")
+    else:
+        parent = {net: net_of.get((drivers[net][0], "A")) for net in set(leaves.values()) if net in drivers}
+        again, crossings, handed = [], 0, 0
+        for index, order in enumerate(orders):
+            runs = []
+            for name in order:
+                if runs and runs[-1][0] == leaves[name]:
+                    runs[-1][1] += 1
+                else:
+                    runs.append([leaves[name], 1])
+            # Repair may hand a flop to another leaf of the same gate copy or stand-in after the stitch.
+            # A run of one or two flops beside a run of such a sibling leaf is read as part of it when
+            # it would otherwise enter a leaf twice or cut the sibling's run in two.
+            first = Counter(leaf for leaf, _ in runs)
+            for i, (leaf, count) in enumerate(runs):
+                siblings = [runs[j][0] for j in (i - 1, i + 1) if 0 <= j < len(runs) and runs[j][0] != leaf
+                            and parent.get(runs[j][0]) is not None and parent.get(runs[j][0]) == parent.get(leaf)]
+                cut = len(siblings) == 2 and siblings[0] == siblings[1]
+                if count <= 2 and siblings and (first[leaf] > 1 or cut):
+                    runs[i][0] = siblings[0]
+                    handed += count
+            entries = Counter(leaf for i, (leaf, _) in enumerate(runs) if i == 0 or runs[i - 1][0] != leaf)
+            crossings += sum(entries.values()) - 1
+            again += sorted(((count, index, leaf) for leaf, count in entries.items() if count > 1), reverse=True)
+        if unclocked or len(buffered) < len(scan_cells):
+            detail = f"{len(scan_cells) - len(buffered)} flops without a leaf buffer {unclocked[:2]}"
+        elif again:
+            detail = f"{len(again)} leaves entered again, chain {again[0][1]} enters {again[0][2]} {again[0][0]} times"
+        elif handed > CHAIN_HANDED_MAX:
+            detail = f"{handed} flops sit among the flops of a sibling leaf (limit {CHAIN_HANDED_MAX})"
+        else:
+            detail = (f"{crossings} leaf crossings, every chain enters each leaf once, "
+                      f"{handed} flops handed to a sibling leaf")
+        check("scan/leaf_runs", not unclocked and len(buffered) == len(scan_cells) and not again
+              and handed <= CHAIN_HANDED_MAX, detail)
+
+    def distance(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    ends, hops = [], []
+    for index, order in enumerate(orders):
+        ports = [pins.get(f"scan_in[{index}]", (None, None))[1], pins.get(f"scan_out[{index}]", (None, None))[1]]
+        if order and None not in ports:
+            ends += [(distance(ports[0], centres[order[0]]), f"scan_in[{index}]"),
+                     (distance(centres[order[-1]], ports[1]), f"scan_out[{index}]")]
+        hops += [(distance(centres[a], centres[b]), a, b) for a, b in zip(order, order[1:])]
+    far = max(ends, default=(float("inf"), "no chain"))
+    check("scan/ends", len(ends) == 2 * CHAINS and far[0] <= CHAIN_END_UM,
+          f"ends within {far[0]:.0f} um of their pins, farthest from {far[1]} (limit {CHAIN_END_UM:.0f})")
+    longest = max(hops, default=(float("inf"), None, None))
+    check("scan/hops", longest[0] <= CHAIN_HOP_UM,
+          f"longest hop {longest[0]:.1f} um, {longest[1]} to {longest[2]} (limit {CHAIN_HOP_UM:.0f})")
+
     # scan_en also opens the register-bank clock gates, and test_mode the BIST controller's gate.
     gates = {n for n, m in masters.items() if m.startswith("ICG")}
     scan_en = net_of.get(("PIN", "scan_en"))

@@ -401,6 +401,8 @@ foreach inst [$block getInsts] {
 set_net_routing -layers M6-M7 $upper
 detailed_placement
 
+source flow/scan_restitch.tcl
+
 # REPAIR BEHIND THE TREE
 # The port budgets count from the tree's mean arrival, so the constraints are read again.
 source flow/corners.tcl

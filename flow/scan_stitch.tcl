@@ -82,7 +82,9 @@ foreach strip $strips index $ports {
 }
 puts "scan_stitch: chain lengths $lengths"
 
-set record [open $::env(FLOW_DIR)/scan_chains.txt w]
+# The tree stage stitches the chains again by clock leaf and writes scan_chains.txt. This order only
+# serves placement.
+set record [open $::env(FLOW_DIR)/scan_chains_placed.txt w]
 foreach strip $strips index $ports {
     puts $record "chain $index [llength $strip] [join [lmap inst $strip { $inst getName }] { }]"
 }

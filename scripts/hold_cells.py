@@ -45,8 +45,11 @@ def main():
 
     pattern = re.compile(args.cells)
     rows = []
+    units = set()
     for path in args.libraries:
         text = read(path)
+        unit = re.search(r'leakage_power_unit : "?([^";]+)"?;', text)
+        units.add(unit.group(1) if unit else "?")
         starts = list(cell_blocks(text))
         for index, (name, start) in enumerate(starts):
             if not pattern.fullmatch(name):
@@ -65,7 +68,7 @@ def main():
     if not rows:
         sys.exit("hold_cells: no cell matched")
     print(f"early delay at {args.slew} ps input slew and {args.load} fF load")
-    print(f"{'cell':24} {'area um2':>9} {'delay ps':>9} {'ps/um2':>8} {'leakage':>9}")
+    print(f"{'cell':24} {'area um2':>9} {'delay ps':>9} {'ps/um2':>8} {'leakage':>9}  (leakage in {', '.join(sorted(units))})")
     for ratio, name, area, delay, leakage in sorted(rows, reverse=True):
         print(f"{name:24} {area:9.5f} {delay:9.2f} {ratio:8.1f} {leakage:9.1f}")
 
