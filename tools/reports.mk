@@ -7,7 +7,7 @@ CELL_STAGES := 1_floorplan 4_place 5_scan_stitch 6_detail_place 7_cts 8_global_r
 CONGESTION_BOX ?= 193.8 115.1 196.1 117.4
 
 .PHONY: memory-paths memory-paths-refuses enable-slack enable-slack-refuses cell-count cell-count-refuses \
-    repair-causes hold-drift congestion-picture
+    repair-causes hold-drift congestion-picture chain-report chain-report-refuses
 
 # MEMORY PATHS
 memory-paths:
@@ -100,3 +100,19 @@ congestion-picture:
 	$(PYTHON) flow/congestion_picture.py $(REPORTS_DIR)/congestion/gcells.txt doc/congestion.png --box $(CONGESTION_BOX) \
 	    --def $(FLOW_DIR)/final.def --report $(REPORTS_DIR)/congestion/figures.txt
 	@cat $(REPORTS_DIR)/congestion/hotspot.txt
+
+# CHAIN REPORT
+# Length, leaf crossings and wire of each chain, from a DEF and the chain file written with it.
+CHAIN_DEF ?= $(FLOW_DIR)/final.def
+CHAIN_FILE ?= $(FLOW_DIR)/scan_chains.txt
+CHAIN_REPORT ?= $(REPORTS_DIR)/chain_report.txt
+chain-report:
+	@mkdir -p $(dir $(CHAIN_REPORT))
+	@$(PYTHON) scripts/chain_report.py $(CHAIN_DEF) $(CHAIN_FILE) --out $(CHAIN_REPORT)
+
+# The report must fail when the chain file names flops that the DEF lacks: the floorplan's, taken
+# before the scan swap.
+chain-report-refuses:
+	@mkdir -p $(REPORTS_DIR)/refuses/chains
+	! $(PYTHON) scripts/chain_report.py $(FLOW_DIR)/1_floorplan.def $(CHAIN_FILE) > $(REPORTS_DIR)/refuses/chains/report.txt
+	grep '^FAIL chain 0: .* flops not in' $(REPORTS_DIR)/refuses/chains/report.txt

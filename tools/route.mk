@@ -14,7 +14,7 @@ HANDOFF_RUN = /usr/bin/time -f "$(1) %e s" -o $(LOGS)/handoff_$(1).time env HAND
 .PHONY: cts global-route detail-route finish eco gds route handoff handoff-refuses clock-check clock-check-refuses check-vt
 
 # CLOCK TREE
-$(eval $(call stamp,cts,flow/cts.tcl flow/hold.tcl $(FLOW_HOOKS) flow/corners.tcl flow/mode_timing.tcl tools/flow.mk constraints/flow.sdc $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/6_detail_place.odb,$(FLOW_FAST_LIBS)))
+$(eval $(call stamp,cts,flow/cts.tcl flow/scan_restitch.tcl flow/hold.tcl $(FLOW_HOOKS) flow/corners.tcl flow/mode_timing.tcl tools/flow.mk constraints/flow.sdc $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/6_detail_place.odb,$(FLOW_FAST_LIBS)))
 $(FLOW_DIR)/7_cts.odb: $(STAMPS)/cts.sha
 	$(call PNR_STAGE,cts)
 cts: $(FLOW_DIR)/7_cts.odb

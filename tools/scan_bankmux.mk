@@ -8,7 +8,7 @@ BANKMUX_TIE ?= 'u_window.u_deblock.u_linebuf.select_5[1]' 1
 
 # The final netlist and the chain report come from the flow. Its content stamps leave a finished
 # layout as it is.
-bankmux-netlist: $(FLOW_DIR)/final.v $(FLOW_DIR)/5_scan_stitch.odb
+bankmux-netlist: $(FLOW_DIR)/final.v $(FLOW_DIR)/7_cts.odb
 	@test -f $(BANKMUX_NETLIST) -a -f $(FLOW_DIR)/scan_chains.txt || \
 	    { echo "no $(BANKMUX_NETLIST) or $(FLOW_DIR)/scan_chains.txt"; exit 1; }
 

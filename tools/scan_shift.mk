@@ -9,12 +9,12 @@ MACRO_MODELS := $(wildcard tb/models/*.sv)
 
 # SHIFT RUN
 # $(1) names the run, $(2) holds further edits of the netlist copy and $(3) inverts the verdict.
-# The netlist comes from the rule in equiv.mk.
+# The final netlist carries the chains as the tree stage stitched them again, with the chain file.
 define scan_shift_run
 	@rm -rf $(SCAN_DIR)/$(1)
 	@mkdir -p $(SCAN_DIR)/$(1)
 	@awk '$$1 == "chain" { print $$2, $$3 }' $(FLOW_DIR)/scan_chains.txt > $(SCAN_DIR)/$(1)/lengths.txt
-	@$(PYTHON) tools/netlist_copy.py $(FLOW_DIR)/6_detail_place.v $(SCAN_DIR)/$(1)/net.v --rvt-models $(2)
+	@$(PYTHON) tools/netlist_copy.py $(FLOW_DIR)/final.v $(SCAN_DIR)/$(1)/net.v --rvt-models $(2)
 	@start=$$(date +%s); \
 	$(POPPY) sim --threads $(THREADS) -nospecify --top scan_shift_tb tests/scan/scan_shift_tb.sv \
 	    $(SCAN_DIR)/$(1)/net.v $(MACRO_MODELS) $(CELL_MODELS) \
@@ -27,12 +27,12 @@ define scan_shift_run
 	[ $$verdict = PASS ]
 endef
 
-scan-shift: $(FLOW_DIR)/6_detail_place.v $(FLOW_DIR)/5_scan_stitch.odb
+scan-shift: $(FLOW_DIR)/final.v $(FLOW_DIR)/7_cts.odb
 	$(call scan_shift_run,shift,,0)
 
 # SI of flops 10 and 20 of chain 0 swapped, which cuts ten flops off into a loop. This passes only
 # when the shift fails.
-scan-shift-refuses: $(FLOW_DIR)/6_detail_place.v $(FLOW_DIR)/5_scan_stitch.odb
+scan-shift-refuses: $(FLOW_DIR)/final.v $(FLOW_DIR)/7_cts.odb
 	$(call scan_shift_run,refuses,--swap-scan-inputs $(FLOW_DIR)/scan_chains.txt 0 10 20,1)
 
 ALL_TARGETS += scan-shift
