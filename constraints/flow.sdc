@@ -45,9 +45,21 @@ set_output_delay {*}$outside -max 550 [get_ports {fsw_valid fsw_data* fsw_tag*}]
 set_output_delay {*}$outside -min 0 [get_ports {fsw_valid fsw_data* fsw_tag*}]
 
 # register port, reset and test pins
-set other_inputs [get_ports {rst_n reg_req reg_wr reg_addr* reg_wdata* scan_en test_mode scan_in*}]
+set other_inputs [get_ports {rst_n reg_req reg_wr reg_addr* reg_wdata* test_mode scan_in*}]
 set other_outputs [get_ports {reg_ack reg_rdata* scan_out*}]
 set_input_delay {*}$outside -max 500 $other_inputs
 set_input_delay {*}$outside -min 0 $other_inputs
 set_output_delay {*}$outside -max 500 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs
+
+# scan enable
+# The tester changes scan_en only on a falling edge of the 10 ns shift clock and reaches the port
+# within 4.0 ns, so it arrives 5.0 to 9.0 ns after a rising edge. The delays count from this clock's
+# own falling edge at 0.5 ns, so that the latency at the reference register is the one that the
+# shift mode uses.
+set_input_delay {*}$outside -clock_fall -max 8500 [get_ports scan_en]
+set_input_delay {*}$outside -clock_fall -min 4500 [get_ports scan_en]
+# The next rising edge of the shift clock captures it, at 10 ns.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+# Hold is checked against the rising edge at 0 ns, before the change, as in the shift mode.
+set_multicycle_path -hold 9 -from [get_ports scan_en]

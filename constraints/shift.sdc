@@ -17,9 +17,6 @@ set_timing_derate -late 1.10 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_check $macros
 
 # TEST CONTROLS
-# Shift holds scan_en at 1, so every flop takes SI.
-set_case_analysis 1 [get_ports scan_en]
-
 # test_mode is 1 throughout scan test.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -31,8 +28,16 @@ set_load 10 [all_outputs]
 # The tester reaches every port through the SoC test access, in 40% of the shift period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ne "scan_en"} { lappend inputs $port }
+}
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# scan_en is free, so shift, the SE pins of flops and gates, and capture with test_mode at 1 are all
+# timed here. The tester changes it on the falling edge, half a period ahead of the capture edge.
+set_input_delay {*}$outside -clock_fall -max 4000 [get_ports scan_en]
+set_input_delay {*}$outside -clock_fall -min 0 [get_ports scan_en]

@@ -33,7 +33,8 @@ Ports             Budget (func, bist)      Note
 ``fsw_*``         550 ps                   ``fsw_ready`` drives the output
                                            registers' load enables directly
 others            500 ps                   register port, reset, test pins
-every port        4.0 ns in ``shift``      scan shift at 100 MHz
+every port        4.0 ns in ``shift``      scan shift at 100 MHz, ``scan_en``
+                                           from the falling edge of ``clk``
 ================= ======================== ======================================
 
 What the reconstruction engine must do
@@ -80,12 +81,32 @@ Pin            Shift      Capture    Note
 ============== ========== ========== =============================================
 ``clk``        100 MHz    100 MHz    capture at speed is not signed off
 ``test_mode``  1          1          held through the whole test
-``scan_en``    1          0          changed on the falling edge before a capture
+``scan_en``    1          0          changed only on a falling edge
 ``rst_n``      1          1          the reset copies are loaded from the chains
 ``reg_*``      0          0          register port inputs quiet
 ``rec_valid``, 0          0          link inputs quiet, ``fsw_ready`` 0
 ``side_valid``
 ============== ========== ========== =============================================
+
+The falling edge on which ``scan_en`` changes is half a period ahead of the rising
+edge that shifts or captures. The ``shift`` mode times ``scan_en`` from that falling edge
+with the tester's 4.0 ns budget, like every other port, so its buffer tree to the
+21,598 flop ``SE`` pins and the bank gates' test pins has the last 1.0 ns before the
+rising edge, less the uncertainty and the pins' setup. Its hold is checked against the
+rising edge before the change. The same mode times capture with ``test_mode`` at 1, at
+100 MHz.
+
+The scan simulations check the protocol at every rising edge of ``clk`` and fail the run
+when one of these rules is broken:
+
+- ``scan_en`` changes while ``clk`` is low, at most 10 ps after the falling edge.
+- The next rising edge comes at least 5 ns after the change.
+- The clock period is at least 10 ns while ``test_mode`` is 1.
+
+``make scan-shift`` takes ``scan_en`` through one capture clock before its shift, and
+``make scan-bankmux`` through the captures of all 40 patterns.
+``make scan-shift-protocol-refuses`` moves the changes 4 ns late, 1 ns ahead of the
+rising edge, and passes only when the protocol check alone fails the shift.
 
 - Twelve chains, ten of 1,800 flops and chains 0 and 4 of 1,799. The chain file of the
   hand-off lists each chain's flops in shift order from ``scan_in[i]``.
@@ -135,8 +156,8 @@ What scan does not cover:
 - The stuck-open fault of a bank gate's test pin shows in shift as a chain that does not
   shift; the stuck-closed enable of a bank gate is seen by capture like any enable
   logic.
-- Timing of capture at 1.0 GHz with ``test_mode`` at 1: no sign-off mode has it. The
-  functional paths are timed at speed in ``func`` and ``bist``.
+- Timing of capture at 1.0 GHz with ``test_mode`` at 1: ``shift`` times capture at
+  100 MHz only. The functional paths are timed at speed in ``func`` and ``bist``.
 - 240 bank-mux capture bits that synthesis removed because nothing reads them (40 low
   ``luma_slot`` bits, two high ones, 196 of ``chroma_column``): their mux paths are gone
   too.

@@ -442,7 +442,8 @@ value in the same cycle and the model, the testbench and the cycle counts stand.
   its value, as its hold mux did in 1.0. The BIST controller's gate stays on
   ``test_mode``.
 - **Timing checks.** The cells' own setup and hold checks at each gate's enable pin
-  are timed in ``func`` and ``bist`` at SS and FF by the flow and by sign-off.
+  are timed in ``func`` and ``bist`` at SS and FF by the flow and by sign-off, and those
+  at its test pin in ``shift``.
 
 Floorplan
 ---------
@@ -489,7 +490,9 @@ Test
 - ``scan_en`` selects shift, opens every register-bank gate and also blocks every SRAM
   write, so that capture cycles can write and read the macros through the bank muxes.
   In capture the bank gates follow their enables. ``test_mode`` is 1 through scan test
-  and opens the BIST controller's gate. Both are 0 in ``func`` and ``bist``.
+  and opens the BIST controller's gate. Both are 0 in ``func`` and ``bist``. In
+  ``shift`` only ``test_mode`` is held, and ``scan_en`` is timed as an input, so that
+  its own paths and capture at 100 MHz are signed off (Timing budgets).
 - ``ilf_bist`` runs March C- on all 21 macros in parallel, with solid and checkerboard
   backgrounds. The collars make the write data and the expected data from the
   background, the polarity and the address, so only 14 control wires run to the
@@ -581,3 +584,12 @@ on the macro Liberty are estimates.
   flow. The tree and global-route stages repair to 13 ps, that margin and the drift from
   their estimates to the routed hold at one end in a hundred (3.5 ps on the layout of
   release 1.1, run 009).
+- Scan enable: the tester changes ``scan_en`` on a falling edge of the 10 ns shift clock
+  and reaches the port within 4.0 ns, so it arrives 5.0 to 9.0 ns after a rising edge
+  and is captured by the next one, 10 ns after it. The bank gates bind, because their
+  clock leads the reference register's by about 110 ps. With 30 ps of uncertainty and
+  about 70 ps of setup, about 800 ps remain for the tree from the port to the 21,598
+  flop and 394 gate test pins of the layout. The flow's constraint at 1 ns gives
+  ``scan_en`` the same window as a multicycle path of ten cycles, held against the edge
+  of launch. It counts from the 1 ns clock's own falling edge, so that the reference
+  register's latency is the one that the shift mode uses.

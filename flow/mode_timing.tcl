@@ -30,14 +30,16 @@ source $::env(FLOW_PLATFORM)/setRC.tcl
 set_wire_rc -clock -layer M5
 eval $parasitics
 
-# CLOCK GATE ENABLES
-# The gates' own setup and hold checks at ENA, worst per scene. In shift the test pin holds every gate
-# open, so the enable is not timed there.
+# CLOCK GATES AND SCAN ENABLE
+# The gates' own setup and hold checks, worst per scene: at ENA in func and bist, and at the test pin
+# SE in shift, where scan_en is free and ENA only matters in capture. Paths from scan_en exist only
+# in shift, since the other modes hold it at 0.
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
-set enables [get_pins -quiet -of_objects $gates -filter "name == ENA"]
-proc enable_slack {scene delay} {
-    if {![llength $::enables]} { return "-" }
-    with_output_to_variable text {report_checks -scenes $scene -to $::enables -path_delay $delay -format end \
+set gate_pins [dict create \
+    ENA [get_pins -quiet -of_objects $gates -filter "name == ENA"] \
+    SE [get_pins -quiet -of_objects $gates -filter "name == SE"]]
+proc worst_slack {scene delay args} {
+    with_output_to_variable text {report_checks -scenes $scene -path_delay $delay {*}$args -format end \
         -group_path_count 1 -endpoint_path_count 1}
     if {![regexp {(-?[0-9.]+) \((?:VIOLATED|MET)\)} $text -> slack]} { return "-" }
     format %.1f $slack
@@ -45,20 +47,24 @@ proc enable_slack {scene delay} {
 
 # TIMING BY MODE AND CORNER
 set summary [open $reports/timing.txt w]
-puts $summary [format "%-6s %-6s %10s %12s %10s %10s %11s %10s" mode corner setup_wns setup_tns hold_wns hold_tns \
-    gate_setup gate_hold]
+puts $summary [format "%-6s %-6s %10s %12s %10s %10s %4s %11s %10s %13s %12s" mode corner setup_wns setup_tns \
+    hold_wns hold_tns gate gate_setup gate_hold scan_en_setup scan_en_hold]
 foreach mode $modes {
     set_mode $mode
+    set gate [expr {$mode eq "shift" ? "SE" : "ENA"}]
+    set pins [dict get $gate_pins $gate]
     foreach corner $corners {
         set scene [sta::find_scene ${mode}_$corner]
         set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
         set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
         set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
         set hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
-        set gate_setup [expr {$mode eq "shift" ? "-" : [enable_slack ${mode}_$corner max]}]
-        set gate_hold [expr {$mode eq "shift" ? "-" : [enable_slack ${mode}_$corner min]}]
-        puts $summary [format "%-6s %-6s %10.1f %12.1f %10.1f %10.1f %11s %10s" $mode $corner $setup $tns $hold $hold_tns \
-            $gate_setup $gate_hold]
+        set gate_setup [expr {[llength $pins] ? [worst_slack ${mode}_$corner max -to $pins] : "-"}]
+        set gate_hold [expr {[llength $pins] ? [worst_slack ${mode}_$corner min -to $pins] : "-"}]
+        set scan_setup [worst_slack ${mode}_$corner max -from [get_ports scan_en]]
+        set scan_hold [worst_slack ${mode}_$corner min -from [get_ports scan_en]]
+        puts $summary [format "%-6s %-6s %10.1f %12.1f %10.1f %10.1f %4s %11s %10s %13s %12s" $mode $corner $setup \
+            $tns $hold $hold_tns $gate $gate_setup $gate_hold $scan_setup $scan_hold]
         report_checks -scenes ${mode}_$corner -path_delay max -group_path_count 3 -endpoint_path_count 1 \
             -fields {slew capacitance fanout} -digits 1 > $reports/setup_${mode}_$corner.txt
         report_checks -scenes ${mode}_$corner -path_delay min -group_path_count 3 -endpoint_path_count 1 \

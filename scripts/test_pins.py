@@ -14,7 +14,8 @@ MODES = ["func", "bist", "shift", "capture"]
 PINS = [
     ("clk", ["1.0 GHz", "1.0 GHz", "100 MHz", "100 MHz"], "core clock"),
     ("rst_n", ["1", "1", "1", "1"], "synchronous reset, low for 16 cycles to reset"),
-    ("scan_en", ["0", "0", "1", "0"], "1 shifts the chains, opens every register-bank gate and blocks every SRAM write"),
+    ("scan_en", ["0", "0", "1", "0"], "1 shifts the chains, opens every register-bank gate and blocks every SRAM write; "
+     "changed only on a falling edge of clk"),
     ("test_mode", ["0", "0", "1", "1"], "1 opens the BIST controller's clock gate"),
     ("scan_in", ["any", "any", "data", "any"], "chain inputs"),
     ("scan_out", ["any", "any", "data", "data"], "chain outputs; in capture, bit i shows the last flop of chain i"),
@@ -40,6 +41,9 @@ FIELD_USES = {
 }
 BORDER = re.compile(r"^=+( +=+)+\s*$")
 
+# Timed in that mode, not held by case analysis: the tester changes it on the falling edge.
+TIMED = {"shift": "scan_en"}
+
 failures = []
 
 
@@ -53,6 +57,12 @@ def case_values(sdc):
     for value, port in re.findall(r"^set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]", sdc.read_text(), re.M):
         values[port] = value
     return values
+
+
+def falling_edge_delays(sdc, port):
+    """The -max and -min input delays that count from the clock's falling edge."""
+    pattern = r"^set_input_delay\s.*-clock_fall\s.*-(max|min)\s.*\[get_ports\s+" + re.escape(port) + r"\]"
+    return set(re.findall(pattern, sdc.read_text(), re.M))
 
 
 # INTERFACE TABLES
@@ -265,12 +275,18 @@ def main():
 
     # Mode values against the constraints.
     for mode, column in (("func", 0), ("bist", 1), ("shift", 2)):
-        sdc = case_values(root / "constraints" / f"{mode}.sdc")
+        path = root / "constraints" / f"{mode}.sdc"
+        sdc = case_values(path)
         for name, values, _ in PINS:
             if name in sdc and sdc[name] != values[column]:
                 fail(f"{name} is {values[column]} in {mode} here and {sdc[name]} in its constraints")
         for name in ("scan_en", "test_mode"):
-            if name not in sdc:
+            if TIMED.get(mode) == name:
+                if name in sdc:
+                    fail(f"the {mode} constraints hold {name} at {sdc[name]}, which must be timed there")
+                elif falling_edge_delays(path, name) != {"max", "min"}:
+                    fail(f"the {mode} constraints give {name} no -max and -min delay from the falling edge")
+            elif name not in sdc:
                 fail(f"the {mode} constraints hold no value of {name}")
 
     # Register addresses: the interface's table against the RTL's decode.

@@ -53,6 +53,12 @@ module bankmux_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
+  scan_protocol_check protocol (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .test_mode (test_mode)
+  );
+
   // CHAINS
   // Flop names in order from scan_in, from the stitch report.
   int lengths [CHAINS];
@@ -209,11 +215,13 @@ module bankmux_tb;
     if (dump != 0)
       $fclose(dump);
     $display("chains: %0d, %0d shift cycles a pattern", CHAINS, shift_cycles);
-    if (errors == 0 && compared > 0) begin
+    $display("scan_en: %0d changes, %0d protocol violations", protocol.changes, protocol.violations);
+    if (errors == 0 && compared > 0 && protocol.violations == 0 && protocol.changes == 2 * patterns) begin
       $display("SCAN BANKMUX PASS: %0d patterns, %0d bits compared", patterns, compared);
     end else begin
       $error("scan bank-mux test failed");
-      $display("SCAN BANKMUX FAIL: %0d mismatches, %0d bits compared", errors, compared);
+      $display("SCAN BANKMUX FAIL: %0d mismatches, %0d bits compared, %0d protocol violations", errors, compared,
+               protocol.violations);
     end
     $finish;
   end

@@ -52,6 +52,12 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
+  scan_protocol_check protocol (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .test_mode (test_mode)
+  );
+
   // CHAIN LENGTHS
   // One "index length" pair a line, taken from the stitch report.
   int lengths [CHAINS];
@@ -91,6 +97,7 @@ module scan_shift_tb;
   int seed;
   int errors;
   int checked [CHAINS];
+  int lag_ps;                            // +scan_en_lag_ps=N moves the capture's scan_en changes late
 
   initial begin
     int cycles;
@@ -103,6 +110,20 @@ module scan_shift_tb;
     errors = 0;
     foreach (checked[i])
       checked[i] = 0;
+    if (!$value$plusargs("scan_en_lag_ps=%d", lag_ps))
+      lag_ps = 0;
+
+    // CAPTURE
+    // One capture clock ahead of the shift, so that scan_en falls and rises as around a pattern's
+    // capture. The shift below flushes whatever it loaded before any bit is compared.
+    @(negedge clk);
+    if (lag_ps > 0)
+      #(lag_ps * 1ps);
+    scan_en = 1'b0;
+    @(negedge clk);
+    if (lag_ps > 0)
+      #(lag_ps * 1ps);
+    scan_en = 1'b1;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
@@ -123,10 +144,11 @@ module scan_shift_tb;
 
     for (int chain = 0; chain < CHAINS; chain++)
       $display("chain %2d: %5d flops, %5d bits checked", chain, lengths[chain], checked[chain]);
-    if (errors == 0) begin
+    $display("scan_en: %0d changes, %0d protocol violations", protocol.changes, protocol.violations);
+    if (errors == 0 && protocol.violations == 0 && protocol.changes == 2) begin
       $display("SCAN SHIFT PASS: %0d cycles, seed %0d", cycles, seed);
     end else begin
-      $display("SCAN SHIFT FAIL: %0d bits wrong", errors);
+      $display("SCAN SHIFT FAIL: %0d bits wrong and %0d protocol violations", errors, protocol.violations);
       $error("scan shift failed");
     end
     $finish;
