@@ -11,7 +11,8 @@ GDS_RUN = $(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(1) -rd gds=$(2)
 HANDOFF_RUN = /usr/bin/time -f "$(1) %e s" -o $(LOGS)/handoff_$(1).time env HANDOFF_DIR=$(HANDOFF_DIR) \
     HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) $(PNR_RUN) -log $(LOGS)/handoff_$(1).log flow/handoff.tcl > /dev/null
 
-.PHONY: cts global-route detail-route finish eco gds route handoff handoff-refuses clock-check clock-check-refuses check-vt
+.PHONY: cts global-route detail-route finish eco gds route handoff handoff-refuses test-pins-refuses clock-check \
+    clock-check-refuses check-vt
 
 # CLOCK TREE
 $(eval $(call stamp,cts,flow/cts.tcl flow/scan_restitch.tcl flow/hold.tcl $(FLOW_HOOKS) flow/corners.tcl flow/mode_timing.tcl tools/flow.mk constraints/flow.sdc $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/6_detail_place.odb,$(FLOW_FAST_LIBS)))
@@ -85,6 +86,16 @@ HANDOFF_PINS := $(HANDOFF_DIR)/bigfork_ilf_test_pins.txt $(HANDOFF_DIR)/bigfork_
 $(HANDOFF_PINS) &: scripts/test_pins.py $(wildcard rtl/*.sv) doc/interface.rst $(MODES:%=constraints/%.sdc)
 	@mkdir -p $(HANDOFF_DIR)
 	$(PYTHON) scripts/test_pins.py . $(HANDOFF_PINS)
+
+# The list must refuse constraints that hold scan_en in shift: a copy of them gets the case analysis back.
+test-pins-refuses: scripts/test_pins.py $(MODES:%=constraints/%.sdc)
+	rm -rf $(HANDOFF_DIR)_pins; mkdir -p $(HANDOFF_DIR)_pins/constraints
+	ln -s $(abspath rtl doc) $(HANDOFF_DIR)_pins/
+	cp $(MODES:%=constraints/%.sdc) $(HANDOFF_DIR)_pins/constraints/
+	echo 'set_case_analysis 1 [get_ports scan_en]' >> $(HANDOFF_DIR)_pins/constraints/shift.sdc
+	! $(PYTHON) scripts/test_pins.py $(HANDOFF_DIR)_pins $(HANDOFF_DIR)_pins/test_pins.txt $(HANDOFF_DIR)_pins/bist_pins.txt \
+	    2> $(HANDOFF_DIR)_pins/check.txt
+	grep 'shift constraints hold scan_en at 1' $(HANDOFF_DIR)_pins/check.txt
 
 # The bank-mux scan patterns, as committed.
 $(HANDOFF_DIR)/bigfork_ilf_scan_patterns/patterns.txt: $(wildcard tests/cases/scan_bankmux/*)

@@ -36,12 +36,12 @@ define scan_bankmux_run
 	@start=$$(date +%s); status=0; \
 	for clock in tree ideal; do \
 	  $(POPPY) sim --threads $(BANKMUX_THREADS) -nospecify --top bankmux_tb tests/scan/bankmux_tb.sv \
-	      $(BANKMUX_DIR)/$(1)/$$clock/net.v $(MACRO_MODELS) $(CELL_MODELS) \
+	      tests/scan/scan_protocol.sv $(BANKMUX_DIR)/$(1)/$$clock/net.v $(MACRO_MODELS) $(CELL_MODELS) \
 	      +chains=$(FLOW_DIR)/scan_chains.txt +patterns=$(BANKMUX_CASES) \
 	      +dump=$(BANKMUX_DIR)/$(1)/$$clock/unload.txt > $(BANKMUX_DIR)/$(1)/$$clock/sim.log 2>&1 || status=1; \
 	done; \
 	seconds=$$(( $$(date +%s) - start )); \
-	grep -E '^(ERROR|MISMATCH|SCAN BANKMUX)' $(BANKMUX_DIR)/$(1)/tree/sim.log | tail -12; \
+	grep -E '^(ERROR|MISMATCH|scan_en|SCAN BANKMUX)' $(BANKMUX_DIR)/$(1)/tree/sim.log | tail -12; \
 	if cmp -s $(BANKMUX_DIR)/$(1)/tree/unload.txt $(BANKMUX_DIR)/$(1)/ideal/unload.txt; then race=0; \
 	else race=1; echo "unload differs without the clock tree: clock race in the zero-delay run"; fi; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(BANKMUX_DIR)/$(1)/tree/sim.log | cut -c1-18)" = "SCAN BANKMUX PASS:" ]; \
