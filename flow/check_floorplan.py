@@ -212,7 +212,7 @@ def main():
         # Repair splits long nets with buffers and inverter pairs, so the walk passes through both.
         found = []
         for (inst, pin), master in loads.get(net, []):
-            if re.match(r"(CK)?(BUF|INV)", master) and pin == "A" and (inst, "Y") in net_of and inst not in seen:
+            if re.match(r"(CK)?(BUF|INV)|HB", master) and pin == "A" and (inst, "Y") in net_of and inst not in seen:
                 seen.add(inst)
                 found += follow(net_of[(inst, "Y")], seen)
             else:
