@@ -369,25 +369,46 @@ clock_tree_synthesis -clk_nets [list $tree_root] -no_tree_balance \
     -max_skew 40 -max_slew 45 -sink_buffer_max_cap_derate 0.05 -no_timing -no_gate_clones
 report_cts
 
-# The builder can put a tap behind a buffer that drives nothing else, a level below all the others and
-# 20 ps later (two of 62 taps in one run). Such a buffer is taken out, so every tap is at the same depth.
-set lone 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+# The builder can put a tap a level below the others and about 20 ps later, behind a buffer that
+# drives nothing else (two of 62 taps in one run) or behind another tap (one of 77). Such a tap is
+# moved up to its driver's input, and a driver left without loads goes, until every tap is at the most
+# common depth. Taps at that depth stay where they are, even behind a buffer of their own.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
-    if {[llength $loads] != 1 || ![string match clkbuf_leaf_* [[[lindex $loads 0] getInst] getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    [lindex $loads 0] disconnect
-    [lindex $loads 0] connect $input
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr lone
+    return ""
 }
-puts "cts: $lone taps taken off a buffer of their own"
+proc tap_depth {tap} {
+    set depth 1
+    set driver [driver_of [[$tap findITerm A] getNet]]
+    while {$driver ne "" && [string match clkbuf_* [$driver getName]]} {
+        incr depth
+        set driver [driver_of [[$driver findITerm A] getNet]]
+    }
+    return $depth
+}
+set taps [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] clkbuf_leaf_*]
+set depths {}
+foreach name $taps { dict incr depths [tap_depth [$block findInst $name]] }
+set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
+set moved 0
+foreach name $taps {
+    set tap [$block findInst $name]
+    if {$tap eq "NULL"} continue
+    while {[tap_depth $tap] > $common} {
+        set driver [driver_of [[$tap findITerm A] getNet]]
+        set output [[$driver findITerm Y] getNet]
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect [[$driver findITerm A] getNet]
+        if {[llength [$output getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $output
+        }
+        incr moved
+    }
+}
+puts "cts: taps by depth [lsort -stride 2 -integer $depths], $moved moved up to depth $common"
 
 # The levels above the taps are routed on M6 and M7 like the spine. On M4 and M5 the global routes of
 # the longest ones gave 75 ps of slew at a level-2 buffer and put the latest flop 11 ps later than the
