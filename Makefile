@@ -46,7 +46,7 @@ $(eval $(call stamp,place,flow/place.tcl tools/flow.mk constraints/flow.sdc $(FL
 $(FLOW_DIR)/4_place.odb: $(STAMPS)/place.sha
 	$(call PNR_STAGE,place)
 
-$(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl tools/flow.mk constraints/flow.sdc $(FLOW_DIR)/4_place.odb))
+$(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl flow/scan_enable_tree.tcl tools/flow.mk constraints/flow.sdc $(FLOW_DIR)/4_place.odb))
 $(FLOW_DIR)/5_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
 	$(call PNR_STAGE,scan_stitch)
 

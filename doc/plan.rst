@@ -530,7 +530,7 @@ The tree stage stitches the chains again once the tree is built, before repair
 flop to a sibling leaf (another leaf of the same gate copy or stand-in, at equal arrival),
 which the leaf rule accepts for a few flops:
 
-=============== ===================================================== ====================
+=============== ===================================================== =============
 Rule            Limit                                                 Final layout
 =============== ===================================================== ====================
 chain lengths   within 5%                                             1,799 to 1,800
@@ -559,6 +559,56 @@ hold buffers in all                       12,563            2,543
 routed cells                              93,344            81,947
 worst setup, hold after the ECO           +32.0, +15.7 ps   +23.6, +16.4 ps
 ========================================= ================= ================
+=======
+Scan-enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` changes on a falling edge of the 100 MHz shift clock and settles within the
+tester's 4.0 ns, so it has about 1 ns to reach every load before the next rising edge.
+At SS the ``SDFHx1`` SE setup is about 110 ps, which with the 30 ps of uncertainty
+leaves about 860 ps for the wire from the pin on the south edge. The slew at every SE
+pin must stay under 100 ps at SS (the Liberty limit is 320 ps).
+
+We build the whole tree in the stitch stage (``flow/scan_enable_tree.tcl``), on the
+flops as the incremental global placement leaves them. Leaves grouped ahead of that
+placement came back with their flops up to 210 um apart, because one enable pin pulls a
+flop less than its data nets do. The buffers that the placer had put on the port net
+are removed, and the tree is built bottom up: each level cuts its loads into groups by
+count and half perimeter and puts one cell at the centre of each group, clear of the
+macro halos. The detailed placement of the next stage legalizes it.
+
+============ ========== ================================== ======= ===================
+Level        Cell       Group                              Cells   Slew at loads, SS
+============ ========== ================================== ======= ===================
+leaf         BUFx16f    up to 40 flop SE pins, 30 um       566     80 ps
+inverter     INVx4      bank-mux inputs, 30 um             17      33 ps
+branch       BUFx12f    up to 12 leaves, 60 um             60      85 ps
+trunk        BUFx12f    up to 6 nodes, 150 um              17      99 ps
+port buffer  BUFx12f    at the pin, drives the root        1       25 ps
+============ ========== ================================== ======= ===================
+
+Counts are those of the layout of run 011. Slews are from a routed, extracted layout of
+the same tree built while it was developed. The sizes come from placement estimates at SS:
+
+- A leaf of 40 flops carries about 41 fF of SE pins and 10 to 15 fF of wire. BUFx16f
+  gave 69 ps at the pins, BUFx12f 82 ps and BUFx8 113 ps. We keep BUFx16f for the
+  margin that routing and the gate copies take (80 ps routed).
+- A BUFx12f branch gave 77 ps at its leaves, BUFx8 101 ps.
+- The trunk is limited by its wires. Six loads over 200 um gave 150 to 167 ps with
+  every buffer from BUFx8 to BUFx24. Trunk groups therefore span at most 150 um, and a
+  level whose nodes lie further apart is halved, so the top nets have two loads about
+  100 um from their driver.
+
+The bank muxes take the inverse of ``scan_en``, as synthesis left them, and get
+inverter leaves of their own. The bank gates' test pins are left out of the groups and
+join the nearest leaf, because the tree stage places the gates again and copies them by
+region. There every gate and copy moves its test pin to the leaf nearest its new place.
+
+Every cell and net of the tree, and the port net, is set dont_touch, so repair in the
+later stages neither resizes nor rebuffers it. In ``make cell-count`` every tree cell
+must come from the stitch stage and reach the final database, and the scan-enable trunk
+must be 0. From the port to the latest SE pin the tree takes up to seven cells and about
+410 ps at SS, which leaves about 380 ps of setup slack at the SE pins.
 
 Timing budgets
 --------------

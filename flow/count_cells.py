@@ -11,11 +11,11 @@ ASAP7 = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 # Classes of the cells that synthesis did not make, by name first, then by master or by net.
 CLASSES = [
-    ("clock tree", r"^(clkbuf_|clock_spine_|clock_macro_|clock_gated|clock_standin_|clock_leaf_)"),
+    ("clock tree", r"^(clkbuf_|clock_spine_|clock_macro_|clock_gated|clock_standin_|clock_leaf_|clock_tap_)"),
     ("clock gate copies", r"^.*\.u_cell_copy\d+$"),
     ("port buffers", r"^port_"),
     ("scan-out buffers", r"^scan_out_buffer_"),
-    ("scan-enable leaves", r"^scan_en_leaf_"),
+    ("scan-enable tree", r"^scan_en_(trunk|branch|leaf|inverter)_"),
     ("hold buffers", r"^hold\d+$"),
     ("repair buffers", r"^(rebuffer|load_slew)\d+$"),
     ("rebuilt logic", r"^remap\d+$"),
@@ -151,8 +151,9 @@ def main():
     lines.append(header)
     lines.append("-" * len(header))
     order = ["synthesis cells kept"] + [label for label, pattern in CLASSES] + ["scan-enable trunk", "cloned cells", "other"]
+    # The scan-enable rows stay in the table at zero, since repair on that net is what they watch for.
     for group in order:
-        if group not in table:
+        if group not in table and not group.startswith("scan-enable"):
             continue
         row = f"{group:22}"
         for label in ["synthesis"] + labels:

@@ -228,6 +228,26 @@ proc sink_pins {group} { lmap sink $group { sta::db_to_sta_pin [lindex $sink 0] 
 # GATE COPIES
 # A copy shares the enable and test pins of its gate and is placed at the centre of its flops. The
 # flops keep their gate's enable, so copying changes no function.
+# A test pin on the scan-enable tree joins the leaf nearest to where the gate or copy is placed, since
+# the leaf chosen at the stitch can lie 100 um away. The tree's nets are fixed against repair, so both
+# nets are freed for the move.
+set enable_leaves [lmap cell [get_cells -quiet scan_en_leaf_*] { sta::sta_to_db_inst $cell }]
+proc connect_test_pin {inst gate x y} {
+    set net [[$gate findITerm SE] getNet]
+    if {[string match scan_en_leaf_* [$net getName]]} {
+        set distances [lmap leaf $::enable_leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            list [expr {abs([microns $leaf_x] - $x) + abs([microns $leaf_y] - $y)}] [[$leaf findITerm Y] getNet]
+        }]
+        set net [lindex [lsort -real -index 0 $distances] 0 1]
+    }
+    set pin [$inst findITerm SE]
+    set nets [concat [expr {[$pin getNet] eq "NULL" ? {} : [$pin getNet]}] $net]
+    set fixed [lmap each $nets { $each isDoNotTouch }]
+    foreach each $nets { $each setDoNotTouch 0 }
+    $pin connect $net
+    foreach each $nets flag $fixed { $each setDoNotTouch $flag }
+}
 set gate_level {}
 set gates {}
 foreach inst [$block getInsts] {
@@ -240,7 +260,7 @@ foreach gate $gates {
         if {$copy} {
             set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$copy]
             set net [odb::dbNet_create $block [$output getName]_copy$copy]
-            foreach terminal {CLK ENA SE} { [$inst findITerm $terminal] connect [[$gate findITerm $terminal] getNet] }
+            foreach terminal {CLK ENA} { [$inst findITerm $terminal] connect [[$gate findITerm $terminal] getNet] }
             [$inst findITerm GCLK] connect $net
             foreach sink $group {
                 [lindex $sink 0] disconnect
@@ -250,6 +270,7 @@ foreach gate $gates {
             set inst $gate
         }
         place_inst -name [$inst getName] -location [centre $group]
+        connect_test_pin $inst $gate {*}[centre $group]
         lappend gate_level $inst
         incr copy
     }
@@ -408,7 +429,36 @@ foreach name $taps {
         incr moved
     }
 }
-puts "cts: taps by depth [lsort -stride 2 -integer $depths], $moved moved up to depth $common"
+
+# A tap a level above the others gets a level below it instead: its loads are halved by place, and
+# each half gets a buffer of the tree's size. The one such tap in a run of 1.2 drove three macro
+# stand-ins and a gate over 140 um, with 66.5 ps of slew at the farthest stand-in and 20 ps ahead of
+# the other taps.
+set split 0
+foreach name $taps {
+    set tap [$block findInst $name]
+    if {$tap eq "NULL" || [tap_depth $tap] >= $common} continue
+    set output [[$tap findITerm Y] getNet]
+    foreach group [bisect [net_sinks $output] 2] {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_cell] clock_tap_split_${split}_]
+        set net [odb::dbNet_create $block clock_tap_split_${split}_net]
+        [$inst findITerm A] connect $output
+        [$inst findITerm Y] connect $net
+        # The gates and stand-ins below are fixed, so each is freed for the move alone.
+        foreach sink $group {
+            set load [[lindex $sink 0] getInst]
+            set fixed [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $net
+            $load setDoNotTouch $fixed
+        }
+        place_inst -name [$inst getName] -location [centre $group]
+        incr split
+    }
+}
+if {$split} { detailed_placement }
+puts "cts: taps by depth [lsort -stride 2 -integer $depths], $moved moved up and $split buffers below taps a level short"
 
 # The levels above the taps are routed on M6 and M7 like the spine. On M4 and M5 the global routes of
 # the longest ones gave 75 ps of slew at a level-2 buffer and put the latest flop 11 ps later than the

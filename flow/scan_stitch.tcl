@@ -90,31 +90,14 @@ foreach strip $strips index $ports {
 }
 close $record
 
-# SCAN ENABLE TREE
-# Groups of 24 neighbouring SE pins get a leaf buffer at their centre. The placer's own buffering then
-# builds the trunk from scan_en to the leaves.
-set group 24
-foreach strip $strips index $ports {
-    for {set first 0} {$first < [llength $strip]} {incr first $group} {
-        set members [lrange $strip $first [expr {$first + $group - 1}]]
-        set x 0
-        set y 0
-        foreach inst $members {
-            lassign [centre $inst] cx cy
-            incr x $cx
-            incr y $cy
-        }
-        set dbu [$block getDbUnitsPerMicron]
-        set location [list [expr {$x / [llength $members] / double($dbu)}] [expr {$y / [llength $members] / double($dbu)}]]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -location $location \
-            -load_pins [lmap inst $members { get_pins -of_objects [get_cells [$inst getName]] -filter "name == SE" }] \
-            -buffer_name scan_en_leaf_${index}_ -net_name scan_en_leaf_${index}_
-    }
-}
-global_connect
-
 # GLOBAL PLACEMENT AGAIN
 global_placement -incremental -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# SCAN ENABLE TREE
+# The tree is built on the placed flops, not ahead of the placer. Leaves of 30 um grouped ahead of it
+# came back with flops up to 210 um apart, since one enable pin pulls a flop less than its data nets.
+source flow/scan_enable_tree.tcl
+global_connect
 
 write_db $::env(FLOW_DIR)/5_scan_stitch.odb
 write_def $::env(FLOW_DIR)/5_scan_stitch.def
