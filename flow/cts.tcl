@@ -383,12 +383,19 @@ detailed_placement
 # each square of the grid 412 against 378 ps), so the symmetric part is its own. The builder is kept
 # off the data paths: with them it spent the skew limit on purpose and added twice the buffers for no
 # shorter insertion.
+# Its levels are routed on M6 and M7 below, where M6 has 0.6 times the resistance of M5, so the builder
+# works with the clock on those layers. Built for M4 to M7, its long branches came out early once
+# routed: the taps spread over 9.9 ps at the estimate and 21.2 ps on the final layout, the earliest at
+# the far east edge, against 12.1 ps built for M6 and M7. A clock wire setting changed nothing, since
+# the estimate prices clock nets by their layers.
+set_routing_layers -signal M2-M7 -clock M6-M7
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [list $tree_root] -no_tree_balance \
     -root_buf BUFx24_ASAP7_75t_SL -tree_buf $leaf_cell \
     -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
     -max_skew 40 -max_slew 45 -sink_buffer_max_cap_derate 0.05 -no_timing -no_gate_clones
 report_cts
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The builder can put a tap a level below the others and about 20 ps later, behind a buffer that
 # drives nothing else (two of 62 taps in one run) or behind another tap (one of 77). Such a tap is
