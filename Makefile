@@ -160,7 +160,8 @@ SIGNOFF_CORES ?= 6
 signoff: route
 	@status=0; \
 	for check in gate-table equiv-synth equiv-synth-refuses equiv-placed equiv-refuses equiv-final \
-	    equiv-final-refuses clock-check clock-check-refuses check-vt check-layout scan-shift scan-patterns \
+	    equiv-final-refuses clock-check clock-check-refuses check-vt check-layout scan-shift scan-shift-refuses \
+	    scan-shift-protocol-refuses test-pins-refuses scan-patterns \
 	    scan-bankmux scan-bankmux-refuses xcheck cell-count cell-count-refuses check-layout-refuses chain-report; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -18,6 +18,9 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 1.0  7d844b7 ECO on routed design  func/bist +33.9   0       +9.8 FF  0 [#]_   0     114,720       17,327
 008  ad96ea2 ECO on routed design  func/bist +32.0   0       +15.7 FF 0 [#]_   0     93,344        15,474
 1.1  a01df3a ECO on routed design  func/bist +32.0   0       +15.7 FF 0 [#]_   0     93,344        15,474
+009  c6b3cf2 ECO on routed design  func/bist +23.0   0       +10.2 FF -  [#]_   0     86,370        14,808
+010  5cd6c68 ECO on routed design  func/bist +23.6   0       +16.4 FF 0 [#]_   0     81,947        -
+011  9c5b044 ECO on routed design  func/bist +85.7   0       +9.4 FF  0 [#]_   0     79,492        14,446
 ==== ======= ===================== ========= ======= ======= ======== ======== ===== ============= ===========
 
 .. [#] 429 gcell edges over a 25% reserve, all with free tracks.
@@ -32,6 +35,13 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
    layout byte for byte.
 .. [#] The release run of 1.1 (signoff_006), from an empty build folder: the layout of run
    008 byte for byte.
+.. [#] The hold settings of release 1.2 on the 1.1 placement and chains, from the tree
+   stage on; the overflow of this build was not kept.
+.. [#] The chains stitched by leaf on the 1.1 placement with 1.1's hold settings: 2,792
+   gcell edges over the reserve after repair, all with free tracks; the cell area was not
+   read.
+.. [#] Release 1.2 with every change: 2,142 gcell edges over the reserve after repair, all
+   with free tracks. Hold is the flow's final report in the modes' constraints.
 
 - 001_first_synthesis.rst: the first full synthesis and placement, and the synthesis
   settings that closed placed timing (runs 001 and 002).
@@ -50,3 +60,10 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
   budget from the 1.0 layout, the gated tree, timing, cells, memory paths and equivalence.
 - signoff_005.rst: the first whole run of 1.1, with its figures recorded: SIGNOFF PASS.
 - signoff_006.rst: the release run of 1.1: SIGNOFF PASS.
+- 009_hold_repair.rst: release 1.2, the hold cell and the hold margins from the measured
+  drift, on the 1.1 placement.
+- 010_chains_by_leaf.rst: the chains stitched again by clock leaf, on the 1.1 placement
+  with 1.1's hold settings.
+- 011_scan_enable.rst: ``scan_en`` timed in ``shift``, the scan-enable tree, and the
+  release 1.2 layout with all of it together.
+- 012_repair_buffers.rst: the repair buffers of 1.1 and 1.2 by stage and cause.
