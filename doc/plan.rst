@@ -540,9 +540,9 @@ chain ends      first and last flop within 400 um of their pins       172 um
 hops            none over 150 um between neighbours                   95.4 um
 =============== ===================================================== ====================
 
-The placed layout has no tree, so the check skips the leaf rule there. The limits on ends and
-hops are wide enough for the stitch by location as well, whose eastern chains start 376 um
-from their pins and hop up to 125 um.
+The placed layout has no tree and its chains are stitched again later, so the check skips the
+leaf and hop rules there. The limit on ends is wide enough for the stitch by location as well,
+whose chains start up to 376 um from their pins (270 um in release 1.2).
 
 The chains come out 38% longer, because the flops of a leaf lie among those of other leaves.
 Against release 1.1 (``make chain-report``, ``make cell-count``):

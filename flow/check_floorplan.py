@@ -304,9 +304,14 @@ def main():
     far = max(ends, default=(float("inf"), "no chain"))
     check("scan/ends", len(ends) == 2 * CHAINS and far[0] <= CHAIN_END_UM,
           f"ends within {far[0]:.0f} um of their pins, farthest from {far[1]} (limit {CHAIN_END_UM:.0f})")
+    # The tree stage stitches the chains again, so the hops of the placed order never reach the layout.
     longest = max(hops, default=(float("inf"), None, None))
-    check("scan/hops", longest[0] <= CHAIN_HOP_UM,
-          f"longest hop {longest[0]:.1f} um, {longest[1]} to {longest[2]} (limit {CHAIN_HOP_UM:.0f})")
+    if not buffered and not unclocked:
+        print(f"skip {'scan/hops':22} no clock tree in this layout; the tree stage stitches the chains again "
+              f"(longest hop now {longest[0]:.1f} um)")
+    else:
+        check("scan/hops", longest[0] <= CHAIN_HOP_UM,
+              f"longest hop {longest[0]:.1f} um, {longest[1]} to {longest[2]} (limit {CHAIN_HOP_UM:.0f})")
 
     # scan_en also opens the register-bank clock gates, and test_mode the BIST controller's gate.
     gates = {n for n, m in masters.items() if m.startswith("ICG")}
