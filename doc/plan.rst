@@ -530,36 +530,37 @@ The tree stage stitches the chains again once the tree is built, before repair
 flop to a sibling leaf (another leaf of the same gate copy or stand-in, at equal arrival),
 which the leaf rule accepts for a few flops:
 
-=============== ===================================================== =============
-Rule            Limit                                                 Final layout
+=============== ===================================================== ====================
+Rule            Limit                                                 Release 1.2
 =============== ===================================================== ====================
 chain lengths   within 5%                                             1,799 to 1,800
-leaf entries    every chain enters each leaf once, with at most 24    6 flops handed over
-                flops handed to a sibling leaf
-chain ends      first and last flop within 400 um of their pins       172 um
-hops            none over 150 um between neighbours                   95.4 um
+leaf entries    every chain enters each leaf once, with at most 24    997 crossings, no
+                flops handed to a sibling leaf                        flop handed over
+chain ends      first and last flop within 400 um of their pins       160 um
+hops            none over 150 um between neighbours                   91.5 um
 =============== ===================================================== ====================
 
 The placed layout has no tree and its chains are stitched again later, so the check skips the
 leaf and hop rules there. The limit on ends is wide enough for the stitch by location as well,
 whose chains start up to 376 um from their pins (270 um in release 1.2).
 
-The chains come out 38% longer, because the flops of a leaf lie among those of other leaves.
-Against release 1.1 (``make chain-report``, ``make cell-count``):
+The chains come out 49% longer in release 1.2, because the flops of a leaf lie among those
+of other leaves. Against release 1.1 (``make chain-report``, ``make cell-count``), first on
+the 1.1 placement with 1.1's hold settings (run 010), then in release 1.2 with its own hold
+repair (run 011):
 
-========================================= ================= ================
-Figure                                    1.1               stitched by leaf
-========================================= ================= ================
-leaf crossings                            17,499            1,129
-chain wire                                50,970 um         70,113 um
-hold violations at the tree stage         7,720             774
-hold buffers: tree, global route, ECO     8,498, 1,435,     1,619, 400, 519
-                                          2,625
-hold buffers in all                       12,563            2,543
-routed cells                              93,344            81,947
-worst setup, hold after the ECO           +32.0, +15.7 ps   +23.6, +16.4 ps
-========================================= ================= ================
-=======
+===================================== ============= =========== ==================
+Figure                                1.1           run 010     release 1.2
+===================================== ============= =========== ==================
+leaf crossings                        17,499        1,129       997
+chain wire                            50,970 um     70,113 um   76,049 um
+hold violations at the tree stage     7,720         774         698 (13 ps margin)
+hold buffers: tree, global route, ECO 8,498, 1,435, 1,619, 400, 956, 122,
+                                      2,625         519         26
+hold buffers in all                   12,563        2,543       1,104
+routed cells                          93,344        81,947      79,492
+===================================== ============= =========== ==================
+
 Scan-enable tree
 ~~~~~~~~~~~~~~~~
 

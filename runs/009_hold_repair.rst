@@ -85,19 +85,19 @@ Result
 
 From the tree on, on the 1.1 placement and chains:
 
-======================== =========== ================
-Figure                   1.1 (run 005) hold settings of 1.2
-======================== =========== ================
-hold cells, tree         8,498       5,917
-hold cells, global route 1,435       858
-hold cells, ECO          2,625       20
-hold cells in all        12,563      6,800
-cell area                15,473.7    14,808.1 um2
-routed cells             93,344      86,370
-worst setup, flow        +32.0 ps    +23.0 ps
-worst hold, flow (FF)    +15.7 ps    +10.2 ps
-router violations        0           0
-======================== =========== ================
+======================== ============= =================
+Figure                   1.1 (run 005) 1.2 hold settings
+======================== ============= =================
+hold cells, tree         8,498         5,917
+hold cells, global route 1,435         858
+hold cells, ECO          2,625         20
+hold cells in all        12,563        6,800
+cell area                15,473.7 um2  14,808.1 um2
+routed cells             93,344        86,370
+worst setup, flow        +32.0 ps      +23.0 ps
+worst hold, flow (FF)    +15.7 ps      +10.2 ps
+router violations        0             0
+======================== ============= =================
 
 Setup came out 9 ps lower. We did not trace that change; it stays positive in every mode and
 corner. The hold-drift lists are written in every run, so

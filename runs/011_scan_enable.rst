@@ -48,3 +48,59 @@ The tree is described in the plan's Test section. In run 011 the stitch stage re
 
 The flow's final report times ``scan_en`` in ``shift`` at +228.3 ps of setup at SS and
 +529.8 ps at FF, and the gates' test pins at +386.1 ps and +633.5 ps.
+
+The clock tree with the new placement
+-------------------------------------
+
+The first builds of this placement missed the tap spread of the symmetric tree. The builder
+left one tap behind another and three lone buffers at the common depth, and the tree stage's
+old rule took those three out, so the taps stood at 6 to 8 cells and spread over 59.8 ps.
+Three changes followed, each on the cause that the layout showed:
+
+============================================= ========= ============= ========= =========
+Tree stage                                    Taps ps   Depths        Insertion Tree slew
+============================================= ========= ============= ========= =========
+lone buffers taken out (1.1 rule)             59.8      6 to 8        336.8     53.1
+only deeper taps moved up                     9.9 (est) 7             350.0 est -
+a tap one level short split in two below it   21.2      7             339.6     57.9
+the builder working on M6 and M7              12.1      7             334.4     57.9
+============================================= ========= ============= ========= =========
+
+The short tap drove three macro stand-ins and a gate copy over 140 um and gave 66.5 ps of slew
+at the farthest stand-in. Once it was split, the taps were balanced at the placement estimate
+(9.9 ps) but spread over 21.2 ps once routed, the earliest at the far east edge: the builder
+priced its levels on M4 to M7 and they are routed on M6 and M7, whose resistance is 0.6 times
+that of M5. A clock wire setting changed nothing, because the estimate prices clock nets by
+their layers; building with the clock on M6 and M7 did.
+
+Release 1.2 layout
+------------------
+
+The final layout of run 011 (``make route THREADS=12`` from the tree stage on, the same layout
+byte for byte as the empty-build run of sign-off 007) against release 1.1 (run 005):
+
+==================================== ============= ================
+Figure                               1.1           run 011
+==================================== ============= ================
+routed cells                         93,344        79,492
+hold buffers                         12,563        1,104
+repair buffers                       11,664        10,832
+scan-enable buffers                  2,580         663
+clock tree, gate copies              1,296, 253    1,154, 231
+rebuilt logic                        247           1,893
+cell area                            15,473.7 um2  14,446.1 um2
+worst setup, flow's final report     +32.0 ps      +85.7 ps
+worst hold (FF), flow's final report +15.7 ps      +9.4 ps
+clock insertion, skew, tap spread    325.3, 34.2,  334.4, 38.9,
+                                     10.9 ps       12.1 ps
+tree slew at SS, TT, FF              52.7, 44.3, - 57.9, 55.0, 55.6
+leaf crossings, chain wire           17,499,       997,
+                                     50,970 um     76,049 um
+router violations                    0             0
+==================================== ============= ================
+
+The worst hold of the flow's final report, +9.4 ps in ``func`` at FF, is the path from the
+``scan_in[8]`` port to the first flop of chain 8, which the flow's own constraint reads at
++10.0 ps, at the ECO's margin; the modes' constraints place the ports' reference a little
+apart from the flow's. Why the rebuilt logic grew we did not trace; its cells are counted in
+the routed total and the equivalence checks cover them.

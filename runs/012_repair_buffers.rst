@@ -27,17 +27,17 @@ Layout           scan links macro      fanout and   wire       setup   scan-    
                             inputs     load         length             enable
 ================ ========== ========== ============ ========== ======= ========= =======
 1.1              30         1,163      3,328        4,813      2,330   2,538     14,202
-run 011          16         1,093      3,251        4,594      1,946   2         10,902
+run 011          12         1,079      3,275        4,509      1,957   2         10,834
 ================ ========== ========== ============ ========== ======= ========= =======
 
 By stage in run 011::
 
     stage                  scan links     macro inputs  fanout and load      wire length            setup  scan-enable net   total
-    4_place                         0              241             2076             2233             1006                0    5556
-    5_scan_stitch                   0              296              759             1232              631                1    2919
-    6_detail_place                  0              513              362              859              283                1    2018
-    7_cts                          13               24                5              110                4                0     156
-    8_global_route                  3               19               49              160               22                0     253
+    4_place                         0              241             2106             2236             1027                0    5610
+    5_scan_stitch                   0              293              788             1250              637                1    2969
+    6_detail_place                  0              520              375              873              287                1    2056
+    7_cts                          12               11                5              109                3                0     140
+    8_global_route                  0               14                1               41                3                0      59
 
 What each cause comes from, and what was done:
 
@@ -45,12 +45,13 @@ What each cause comes from, and what was done:
   1.0 GHz budget, so repair buffered and resized for its setup, and its worst ends at
   detailed placement were clock-gate test pins. The constraint now gives it the window of the
   scan protocol (run 011), and the stitch stage builds a tree of 661 cells that repair may
-  not touch. Two buffers remain on the net: a port buffer and one cell that the placement
-  repair made before the tree replaced the rest.
+  not touch. Two repair cells remain on it, an ``INVx5`` and a ``BUFx2`` behind the inverter leaf
+  ``scan_en_inverter_15_`` with 17 and 16 flop loads, made at the stitch and at detailed
+  placement; we did not trace how repair reached a net that the tree fixes.
 - **scan links**: a structure, the chain order. The chains are stitched again by leaf in the
   tree stage (run 010), which takes the old links' buffers out with them.
-- **setup**: fell by 384 with the ``scan_en`` budget, most at the tree stage (69 to 4). The
-  rest are the 1.0 GHz paths themselves.
+- **setup**: fell by 373 with the ``scan_en`` budget, most at the tree stage and global route
+  (314 to 6). The rest are the 1.0 GHz paths themselves.
 - **macro inputs**: a structure of the RTL. Each line-buffer write-data bit and address bit
   goes to all ten luma or all eight chroma macros along the 337 um row (in 1.1, 338 trees
   whose sinks are all macro pins, 249 of them with 8 or 10 pins over 200 to 375 um). The release keeps the RTL and the macros as they are.
@@ -60,5 +61,5 @@ What each cause comes from, and what was done:
 - **fanout and load**: broadcast nets of the datapath (window selects and enables on 600 to
   2,700 pins), also the RTL's.
 
-The cell area went from 15,473.7 um2 in 1.1 to 14,449.8 um2 in run 011, most of it from the
+The cell area went from 15,473.7 um2 in 1.1 to 14,446.1 um2 in run 011, most of it from the
 hold cells (run 009) and the scan-enable tree.
