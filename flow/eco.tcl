@@ -9,6 +9,11 @@ source $::env(FLOW_PLATFORM)/setRC.tcl
 set_dont_use {FAx1* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(FLOW_DIR)/reports/11_eco
+
+# Sign-off's extraction reads slews up to 3.4% above the flow's (324.7 against 314.2 ps on a scan_in
+# wire that hold repair gave a delay cell, against the 320 ps limit), so the ECO keeps slews 5% under
+# the Liberty limit.
+set_max_transition 304 [current_design]
 file mkdir $reports
 set block [ord::get_db_block]
 
