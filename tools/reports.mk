@@ -58,11 +58,11 @@ cell-count:
 	$(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/final.v \
 	    --out $(REPORTS_DIR)/cell_count.txt $(CELL_LIMITS) $(foreach stage,$(CELL_STAGES),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt)
 
-# The accounting must fail on a netlist that is not the final database's, and on a hold limit below
-# the count.
+# The accounting must fail on a netlist that is not the final database's (the synthesized one), and
+# on a hold limit below the count.
 cell-count-refuses:
 	@mkdir -p $(REPORTS_DIR)/refuses/cells
-	! $(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/6_detail_place.v \
+	! $(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/synth.v \
 	    --out $(REPORTS_DIR)/refuses/cells/cell_count.txt \
 	    $(foreach stage,$(CELL_STAGES),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt) > /dev/null
 	grep '^FAIL database and netlist differ' $(REPORTS_DIR)/refuses/cells/cell_count.txt
