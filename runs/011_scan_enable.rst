@@ -104,3 +104,11 @@ The worst hold of the flow's final report, +9.4 ps in ``func`` at FF, is the pat
 +10.0 ps, at the ECO's margin; the modes' constraints place the ports' reference a little
 apart from the flow's. Why the rebuilt logic grew we did not trace; its cells are counted in
 the routed total and the equivalence checks cover them.
+
+The first whole run of this layout (sign-off 007, first attempt) failed the slew limit at one
+pin: the ECO's hold repair had turned the slew buffer on the 146 um wire from ``scan_in[5]``
+to the first flop of chain 5 into ``HB1xp67``, and sign-off read 324.7 ps where the flow read
+314.2 ps (limit 320 ps). The ECO now keeps slews 5% under the limit (``set_max_transition
+304``), which repairs two nets before hold repair and gives that pin 22 ps. The release layout
+differs from run 011 in the ECO only: 79,499 routed cells, 1,106 hold cells, 14,446.5 um2,
+timing and clock figures unchanged.
