@@ -253,7 +253,8 @@ def main():
     leaves = {n: net_of.get((n, "CLK")) for n in scan_cells}
     buffered = {n for n, net in leaves.items() if re.match(r"(CK)?BUF", masters.get(drivers.get(net, ("", ""))[0], ""))}
     unclocked = sorted(n for n, net in leaves.items() if net is None)
-    if not buffered and not unclocked:
+    tree = bool(buffered or unclocked)
+    if not tree:
         print(f"skip {'scan/leaf_runs':22} no clock tree in this layout, so no leaves to hold the chains to")
     else:
         parent = {net: net_of.get((drivers[net][0], "A")) for net in set(leaves.values()) if net in drivers}
@@ -306,7 +307,7 @@ def main():
           f"ends within {far[0]:.0f} um of their pins, farthest from {far[1]} (limit {CHAIN_END_UM:.0f})")
     # The tree stage stitches the chains again, so the hops of the placed order never reach the layout.
     longest = max(hops, default=(float("inf"), None, None))
-    if not buffered and not unclocked:
+    if not tree:
         print(f"skip {'scan/hops':22} no clock tree in this layout; the tree stage stitches the chains again "
               f"(longest hop now {longest[0]:.1f} um)")
     else:
