@@ -206,10 +206,11 @@ acknowledged and ignored.
 ======= =========== ====== ===================================================== =======
 Address Name        Access Fields                                                Reset
 ======= =========== ====== ===================================================== =======
-0x000   ID          RO     [31:0] 0x4246_4931                                    -
+0x000   ID          RO     [31:0] 0x4246_4932 (0x4246_4931 before release 1.3)   -
 0x001   PIC_SIZE    RW     [12:0] width, [28:16] height                          see text
-0x002   PIC_CFG     RW     [0] 8-bit samples; [12:8] alpha offset, [20:16] beta  0
-                           offset, both two's complement, -8 to 8
+0x002   PIC_CFG     RW     [0] 8-bit samples; [1] ``DEBLOCK_OFF``; [12:8] alpha  0
+                           offset, [20:16] beta offset, both two's complement,
+                           -8 to 8
 0x003   PIC_CHROMA  RW     [5:0] Cb QP delta, [13:8] Cr QP delta, two's          0
                            complement, -16 to 16
 0x004   STATUS      RO/W1C [0] SIZE_ERR, [1] BIST_REFUSED, [2] SIDE_ERR          0
@@ -232,6 +233,22 @@ before it, and a read returns the last value written.
 
 Alpha and beta offsets outside -8 to 8 and QP deltas outside -16 to 16 are stored as
 written and take effect as written.
+
+``DEBLOCK_OFF`` turns the deblocking filter off for a picture, as the loop-filter
+disable flag of an AVS3 picture header asks. It resets to 0, reads back as written and
+is copied with the rest of ``PIC_CFG`` when a first-CTU header is taken. When the copy
+is 1, no edge of that picture is filtered, luma or chroma, vertical or horizontal, and
+SAO applies as usual to the unfiltered samples. The block clears the boundary flags
+([11:4]) of every unit record of the picture as the record is taken on the
+side-information link, so the output equals that of the same picture sent with every
+record's boundary flags cleared. Every pass still runs, and no cycle count changes.
+Pictures before and after keep their own setting, however they overlap in the
+pipeline.
+
+Software tells a block with ``DEBLOCK_OFF`` from one without it by ``ID``:
+0x4246_4932 has the control, and 0x4246_4931 (releases 1.0 to 1.2 and the base layout
+of release 1.3) does not. On the older blocks bit 1 of ``PIC_CFG`` is not stored and
+reads 0.
 
 The four counters count from reset and wrap. ``STALL_IN`` counts cycles in which the
 sequencer had room for a unit and lacked its samples or record, ``STALL_OUT`` cycles
@@ -257,17 +274,17 @@ found so far. A later start while ``BIST_BUSY`` is 1 is refused.
 
 Each bit of ``BIST_FAIL`` belongs to one macro:
 
-=========== ===================== ================= ===============================
-Bits        Instances             Macro             Memory
-=========== ===================== ================= ===============================
-0 to 9      ``u_lbuf_luma_0`` to  fakeram_256x128   luma line buffer, bit n for
-            ``u_lbuf_luma_9``                       ``u_lbuf_luma_n``
-10 to 17    ``u_lbuf_chroma_0``   fakeram_256x128   chroma line buffer, bit 10 + n
-            to ``u_lbuf_chroma_7``                  for ``u_lbuf_chroma_n``
-18          ``u_edge_params``     fakeram_256x64    above-row edge parameters
-19          ``u_colstore_luma``   fakeram7_128x64   luma column store
-20          ``u_colstore_chroma`` fakeram7_128x64   chroma column store
-=========== ===================== ================= ===============================
+=========== ====================== ================= ===============================
+Bits        Instances              Macro             Memory
+=========== ====================== ================= ===============================
+0 to 9      ``u_lbuf_luma_0`` to   fakeram_256x128   luma line buffer, bit n for
+            ``u_lbuf_luma_9``                        ``u_lbuf_luma_n``
+10 to 17    ``u_lbuf_chroma_0``    fakeram_256x128   chroma line buffer, bit 10 + n
+            to ``u_lbuf_chroma_7``                   for ``u_lbuf_chroma_n``
+18          ``u_edge_params``      fakeram_256x64    above-row edge parameters
+19          ``u_colstore_luma``    fakeram7_128x64   luma column store
+20          ``u_colstore_chroma``  fakeram7_128x64   chroma column store
+=========== ====================== ================= ===============================
 
 The test leaves the line buffers and the column stores with test patterns. A picture
 needs none of their earlier contents, so the next picture is filtered correctly.
