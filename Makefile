@@ -193,3 +193,45 @@ ci:
 ALL_TARGETS := place picture check-floorplan
 -include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
 all: $(ALL_TARGETS)
+
+# RELEASE 1.3 ECO: SOURCES AND SYNTHESIS
+# The ECO's RTL, model, bench and case changes are patches in eco/, applied to a copy of the base
+# files in the ECO's build folder. The patched RTL is synthesized there with the base's script.
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(filter $(wildcard eco/*.patch),eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch)
+ECO_BASE_FILES := $(RTL_FILES) $(wildcard model/*.py model/*.mk) tb/bench.f tb/bigfork_ilf_tb.sv \
+    $(wildcard tb/models/*.sv tb/cells/*.sv) tools/run_bench.sh design.json
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+.PHONY: eco-src eco-synth
+
+$(eval $(call stamp,eco_src,$(ECO_PATCHES) $(ECO_BASE_FILES) $(shell find tests/cases -type f 2>/dev/null | sort)))
+$(ECO_SRC)/applied: $(STAMPS)/eco_src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tools
+	cp -r rtl model tb tests design.json $(ECO_SRC)/
+	cp tools/run_bench.sh $(ECO_SRC)/tools/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+$(ECO_RTL): $(ECO_SRC)/applied ;
+eco-src: $(ECO_SRC)/applied
+
+$(eval $(call stamp,eco_synth,tools/synth.tcl tools/flow.mk constraints/flow.sdc $(ECO_RTL),$(RTL_FILES)))
+$(ECO_DIR)/synth/synth.v: $(STAMPS)/eco_synth.sha
+	@mkdir -p $(ECO_DIR)/synth
+	/usr/bin/time -f "eco_synth %e s" -o $(LOGS)/eco_synth.time $(GATESYN) tools/synth.tcl $(THREADS) $(ECO_DIR)/synth \
+	    $(ECO_RTL) > $(LOGS)/eco_synth.log 2>&1
+eco-synth: $(ECO_DIR)/synth/synth.v
+
+# RELEASE 1.3 ECO: THE CHANGE ON THE BASE'S SPARE CELLS
+# The edit connects spare cells of the base's final database and destroys the wires of every net
+# that gains or loses a pin. The routing stages after it come from tools/eco.mk.
+ECO_FLOW := $(ECO_DIR)/flow
+.PHONY: eco-edit
+$(eval $(call stamp,eco1_edit,flow/eco1_edit.tcl tools/flow.mk $(FLOW_DIR)/final.odb $(FLOW_DIR)/scan_chains.txt))
+$(ECO_FLOW)/1_edit.odb $(ECO_FLOW)/1_edit.def $(ECO_FLOW)/touched_nets.txt &: $(STAMPS)/eco1_edit.sha
+	@mkdir -p $(ECO_FLOW)
+	ECO_BASE=$(FLOW_DIR) ECO_DIR=$(ECO_FLOW) /usr/bin/time -f "eco1_edit %e s" -o $(LOGS)/eco1_edit.time \
+	    $(PNR_RUN) -log $(LOGS)/eco1_edit.log flow/eco1_edit.tcl > /dev/null
+	@tail -2 $(ECO_FLOW)/edits.txt
+eco-edit: $(ECO_FLOW)/1_edit.odb
