@@ -105,6 +105,29 @@ def tie_output(text, flop, value):
     return "".join(pieces) + text[last:]
 
 
+def rename_instances(text, path):
+    names = {}
+    for line in open(path):
+        if line.strip():
+            old, new = line.split()
+            names[old] = new
+    found = set()
+
+    def renamed(match):
+        name = match.group(4).strip().lstrip("\\")
+        if name not in names:
+            return match.group(0)
+        found.add(name)
+        return match.group(1) + match.group(2) + match.group(3) + verilog_name(names[name]) + match.group(0)[match.end(4) - match.start():]
+
+    text = INSTANCE.sub(renamed, text)
+    missing = sorted(set(names) - found)
+    if missing:
+        sys.exit(f"netlist_copy: no instance {' '.join(missing)} to rename")
+    print(f"netlist_copy: {len(found)} instances renamed")
+    return text
+
+
 def ideal_clock(text, port):
     buffers = {}
     roots = [port]
@@ -148,6 +171,7 @@ def main():
                         help="tie the loads of a scan flop's QN, apart from the next SI, to 0 or 1")
     parser.add_argument("--ideal-clock", metavar="PORT", help="connect the clock tree's loads straight to PORT")
     parser.add_argument("--rvt-models", action="store_true", help="name LVT and SLVT cells by their RVT twins")
+    parser.add_argument("--rename", metavar="FILE", help="instances to rename, one 'old new' pair a line")
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -163,6 +187,8 @@ def main():
         if value not in ("0", "1"):
             sys.exit("netlist_copy: --tie-output takes 0 or 1")
         text = tie_output(text, flop, value)
+    if args.rename:
+        text = rename_instances(text, args.rename)
     if args.ideal_clock:
         text = ideal_clock(text, args.ideal_clock)
     # The kit ships behavioural models for the RVT cells only. LVT and SLVT cells have the same function.
