@@ -197,8 +197,8 @@ all: $(ALL_TARGETS)
 # RELEASE 1.3 ECO: SOURCES AND SYNTHESIS
 # The ECO's RTL, model, bench and case changes are patches in eco/, applied to a copy of the base
 # files in the ECO's build folder. The patched RTL is synthesized there with the base's script.
-ECO_DIR := build/eco1
-ECO_SRC := $(ECO_DIR)/src
+ECO_BUILD := build/eco1
+ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(filter $(wildcard eco/*.patch),eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch)
 ECO_BASE_FILES := $(RTL_FILES) $(wildcard model/*.py model/*.mk) tb/bench.f tb/bigfork_ilf_tb.sv \
     $(wildcard tb/models/*.sv tb/cells/*.sv) tools/run_bench.sh design.json
@@ -217,21 +217,24 @@ $(ECO_RTL): $(ECO_SRC)/applied ;
 eco-src: $(ECO_SRC)/applied
 
 $(eval $(call stamp,eco_synth,tools/synth.tcl tools/flow.mk constraints/flow.sdc $(ECO_RTL),$(RTL_FILES)))
-$(ECO_DIR)/synth/synth.v: $(STAMPS)/eco_synth.sha
-	@mkdir -p $(ECO_DIR)/synth
-	/usr/bin/time -f "eco_synth %e s" -o $(LOGS)/eco_synth.time $(GATESYN) tools/synth.tcl $(THREADS) $(ECO_DIR)/synth \
+$(ECO_BUILD)/synth/synth.v: $(STAMPS)/eco_synth.sha
+	@mkdir -p $(ECO_BUILD)/synth
+	/usr/bin/time -f "eco_synth %e s" -o $(LOGS)/eco_synth.time $(GATESYN) tools/synth.tcl $(THREADS) $(ECO_BUILD)/synth \
 	    $(ECO_RTL) > $(LOGS)/eco_synth.log 2>&1
-eco-synth: $(ECO_DIR)/synth/synth.v
+eco-synth: $(ECO_BUILD)/synth/synth.v
 
 # RELEASE 1.3 ECO: THE CHANGE ON THE BASE'S SPARE CELLS
 # The edit connects spare cells of the base's final database and destroys the wires of every net
-# that gains or loses a pin. The routing stages after it come from tools/eco.mk.
-ECO_FLOW := $(ECO_DIR)/flow
+# that gains or loses a pin. The routing stages after it come from tools/eco.mk. The ECO routes on
+# M2 to M5, so that M6, M7 and their vias keep the base's masks.
+ECO_BASE ?= $(FLOW_DIR)
+ECO_DIR := $(ECO_BUILD)/flow
+ECO_LAYERS := M2-M5
 .PHONY: eco-edit
-$(eval $(call stamp,eco1_edit,flow/eco1_edit.tcl tools/flow.mk $(FLOW_DIR)/final.odb $(FLOW_DIR)/scan_chains.txt))
-$(ECO_FLOW)/1_edit.odb $(ECO_FLOW)/1_edit.def $(ECO_FLOW)/touched_nets.txt &: $(STAMPS)/eco1_edit.sha
-	@mkdir -p $(ECO_FLOW)
-	ECO_BASE=$(FLOW_DIR) ECO_DIR=$(ECO_FLOW) /usr/bin/time -f "eco1_edit %e s" -o $(LOGS)/eco1_edit.time \
+$(eval $(call stamp,eco1_edit,flow/eco1_edit.tcl tools/flow.mk $(ECO_BASE)/final.odb $(ECO_BASE)/scan_chains.txt))
+$(ECO_DIR)/1_edit.odb $(ECO_DIR)/1_edit.def $(ECO_DIR)/touched_nets.txt &: $(STAMPS)/eco1_edit.sha
+	@mkdir -p $(ECO_DIR)
+	ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_DIR) /usr/bin/time -f "eco1_edit %e s" -o $(LOGS)/eco1_edit.time \
 	    $(PNR_RUN) -log $(LOGS)/eco1_edit.log flow/eco1_edit.tcl > /dev/null
-	@tail -2 $(ECO_FLOW)/edits.txt
-eco-edit: $(ECO_FLOW)/1_edit.odb
+	@tail -2 $(ECO_DIR)/edits.txt
+eco-edit: $(ECO_DIR)/1_edit.odb

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set touched [dict create]
 set used {}
 set log [open $eco_dir/edits.txt w]
+set registers [open $eco_dir/registers.txt w]
 
 # LOOK-UPS
 proc inst_of {name} {
@@ -40,13 +41,13 @@ proc net_centre {net} {
 
 # The unused spare of a master nearest to a point, in database units. A spare is unused while every
 # input is on its cluster's tie net.
-proc pick_spare {master point} {
+proc pick_spare {masters point} {
     lassign $point px py
     set best ""
     set best_distance 0
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {![string match spare_* $name] || [[$inst getMaster] getName] ne $master} { continue }
+        if {![string match spare_* $name] || [lsearch -exact $masters [[$inst getMaster] getName]] < 0} { continue }
         if {[lsearch -exact $::used $name] >= 0} { continue }
         lassign [centre $inst] x y
         set distance [expr {abs($x - $px) + abs($y - $py)}]
@@ -55,7 +56,7 @@ proc pick_spare {master point} {
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "eco1_edit: no unused spare $master left" }
+    if {$best eq ""} { error "eco1_edit: no unused spare of $masters left" }
     lappend ::used [$best getName]
     return $best
 }
@@ -95,20 +96,29 @@ proc new_net {name} {
     return $net
 }
 
-# A spare gate placed near the pins it joins, its output on a new net.
-proc gate {master name inputs {output Y}} {
+# The point a new gate should sit at: the drivers of its inputs and, where given, the loads it will
+# take, each counted once.
+proc target {inputs loads} {
     set points {}
     foreach {pin net} $inputs {
-        if {$net ne "" && [llength [$net getITerms]] > 0} { lappend points [net_centre $net] }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend points [centre [$iterm getInst]] }
+        }
     }
+    foreach load $loads { lappend points [centre $load] }
+    if {![llength $points]} { error "eco1_edit: no point to place a gate at" }
     set xs 0
     set ys 0
     foreach point $points {
         incr xs [lindex $point 0]
         incr ys [lindex $point 1]
     }
-    set count [llength $points]
-    set inst [pick_spare $master [list [expr {$xs / $count}] [expr {$ys / $count}]]]
+    return [list [expr {$xs / [llength $points]}] [expr {$ys / [llength $points]}]]
+}
+
+# A spare gate placed near the pins it joins, its output on a new net.
+proc gate {master name inputs {loads {}} {output Y}} {
+    set inst [pick_spare [list $master] [target $inputs $loads]]
     foreach {pin net} $inputs { connect $inst $pin $net }
     set out [new_net $name]
     connect $inst $output $out
@@ -116,11 +126,11 @@ proc gate {master name inputs {output Y}} {
     return $out
 }
 
-# The cluster's tie-high cell nearest to an instance, with a net on its output.
+# A constant 1: the output of a spare inverter whose input stays on its cluster's tie.
 proc tie_high {near} {
-    set tie [pick_spare TIEHIx1_ASAP7_75t_R [centre [inst_of $near]]]
-    set net [new_net "eco1_[$tie getName]_high"]
-    connect $tie H $net
+    set inverter [pick_spare {INVx1_ASAP7_75t_R} [centre [inst_of $near]]]
+    set net [new_net "eco1_[$inverter getName]_high"]
+    connect $inverter Y $net
     return $net
 }
 
@@ -183,9 +193,9 @@ proc nearest_enable {flop} {
 }
 
 # A spare flop that loads with the bank of an existing register: the same gated leaf, no hold mux.
-proc bank_flop {bank_register d_net name} {
+proc bank_flop {bank_register d_net name register} {
     set leaf [net_on $bank_register CLK]
-    set flop [pick_spare SDFHx1_ASAP7_75t_R [centre [inst_of $bank_register]]]
+    set flop [pick_spare {SDFHx1_ASAP7_75t_R} [centre [inst_of $bank_register]]]
     connect $flop CLK $leaf
     connect $flop D $d_net
     connect $flop SE [nearest_enable $flop]
@@ -193,6 +203,7 @@ proc bank_flop {bank_register d_net name} {
     connect $flop QN $qn
     join_chain $flop $leaf $qn
     puts $::log "flop $name [$flop getName] on [$leaf getName]"
+    puts $::registers "[$flop getName] $register"
     return $qn
 }
 
@@ -215,22 +226,55 @@ set reset_staged [driver_input [net_on u_regs.bit8_staged\$_SDFF_PP0_ D] B]
 set reset_active [driver_input [net_on u_regs.bit8\$_SDFF_PP0_ D] B]
 set staged_d [gate NOR2x1_ASAP7_75t_R eco1_deblock_off_staged_d \
     [list A [net_on u_regs.wdata_port\[1\]\$_DFF_P_ QN] B $reset_staged]]
-set staged_qn [bank_flop u_regs.bit8_staged\$_SDFF_PP0_ $staged_d eco1_deblock_off_staged_qn]
+set staged_qn [bank_flop u_regs.bit8_staged\$_SDFF_PP0_ $staged_d eco1_deblock_off_staged_qn \
+    u_regs.deblock_off_staged\$_SDFF_PP0_]
 set active_d [gate NOR2x1_ASAP7_75t_R eco1_deblock_off_d [list A $staged_qn B $reset_active]]
-set active_qn [bank_flop u_regs.bit8\$_SDFF_PP0_ $active_d eco1_deblock_off_qn]
+set active_qn [bank_flop u_regs.bit8\$_SDFF_PP0_ $active_d eco1_deblock_off_qn u_regs.deblock_off\$_SDFF_PP0_]
 
 # BOUNDARY FLAGS
-# A record (kind 0, so both kind QN outputs at 1) taken while the active copy is set loads the
-# buffer with its flags [11:4] at 0.
-set active [gate INVx1_ASAP7_75t_R eco1_deblock_off [list A $active_qn]]
-set clear [gate AO32x1_ASAP7_75t_R eco1_clear_edges [list \
-    A1 [net_on u_side.data_port\[95\]\$_DFF_P_ QN] A2 [net_on u_side.data_port\[94\]\$_DFF_P_ QN] A3 $active]]
-for {set bit 4} {$bit <= 11} {incr bit} {
-    set flag [gate NOR2x1_ASAP7_75t_R eco1_push_data_$bit \
-        [list A [net_on u_side.data_port\[$bit\]\$_DFF_P_ QN] B $clear]]
-    for {set entry 0} {$entry < 8} {incr entry} {
-        connect [inst_of u_side.u_fifo.g_entry\[$entry\].entry\[$bit\]\$_DFF_P_] D $flag
+# The flags leave the port register on its QN and reach the buffer entries through an inverter, whose
+# output is the only true copy near the entries. Each flag therefore takes an AND with keep, the
+# inverse of "record taken while the active copy is set", next to its eight entries. keep is made
+# near the kind bits and the register port and crosses the block once, buffered at both ends.
+proc and_gate {name a b loads} {
+    set inst [pick_spare {AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R AO32x1_ASAP7_75t_R} [target [list A $a B $b] $loads]]
+    switch [[$inst getMaster] getName] {
+        AO21x1_ASAP7_75t_R { set inputs [list A1 $a A2 $b] }
+        OA21x2_ASAP7_75t_R { set inputs [list A1 $a B $b] }
+        AO32x1_ASAP7_75t_R { set inputs [list A1 $a A2 $b A3 $b] }
     }
+    foreach {pin net} $inputs { connect $inst $pin $net }
+    set out [new_net $name]
+    connect $inst Y $out
+    puts $::log "gate $name [$inst getName] [[$inst getMaster] getName]"
+    return $out
+}
+
+proc true_copy {bit} {
+    set net [net_on u_side.u_fifo.g_entry\[0\].entry\[$bit\]\$_DFF_P_ D]
+    foreach entry {1 2 3 4 5 6 7} {
+        if {[net_on u_side.u_fifo.g_entry\[$entry\].entry\[$bit\]\$_DFF_P_ D] != $net} {
+            error "eco1_edit: the entries of bit $bit load from different nets"
+        }
+    }
+    return $net
+}
+
+set active [gate INVx1_ASAP7_75t_R eco1_deblock_off [list A $active_qn]]
+set record [gate NOR2x1_ASAP7_75t_R eco1_record_taken [list A [true_copy 95] B [true_copy 94]]]
+set keep [gate NAND2x1_ASAP7_75t_R eco1_keep_edges [list A $record B $active]]
+set keep [gate BUFx4_ASAP7_75t_R eco1_keep_edges_long [list A $keep]]
+set entries {}
+for {set bit 4} {$bit <= 11} {incr bit} {
+    for {set entry 0} {$entry < 8} {incr entry} {
+        lappend entries [inst_of u_side.u_fifo.g_entry\[$entry\].entry\[$bit\]\$_DFF_P_]
+    }
+}
+set keep [gate BUFx4_ASAP7_75t_R eco1_keep_edges_entries [list A $keep] $entries]
+for {set bit 4} {$bit <= 11} {incr bit} {
+    set loads [lrange $entries [expr {($bit - 4) * 8}] [expr {($bit - 4) * 8 + 7}]]
+    set flag [and_gate eco1_push_data_$bit [true_copy $bit] $keep $loads]
+    foreach load $loads { connect $load D $flag }
 }
 
 # READ BACK AND ID
@@ -286,6 +330,7 @@ close $chain_out
 puts $log "spares used [llength $used]: [join $used]"
 puts $log "nets touched [llength $names]"
 close $log
+close $registers
 
 write_db $eco_dir/1_edit.odb
 write_def $eco_dir/1_edit.def

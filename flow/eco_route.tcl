@@ -20,7 +20,8 @@ puts "eco_route: [llength $held] nets held, [llength $touched] to route on $laye
 # ROUTE
 # Signals keep to the flow's layers and reserve. Only the touched nets are regular nets here, so the
 # routers see every other wire as a fixed shape of a special net.
-set_routing_layers -signal $layers -clock M4-M7
+# Clock stubs stay on the base's clock layers, M4 and up, but below the top of the ECO's range.
+set_routing_layers -signal $layers -clock M4-[lindex [split $layers -] end]
 set_global_routing_layer_adjustment $layers 0.25
 global_route -allow_congestion -critical_nets_percentage 0 -congestion_report_file $reports/congestion.rpt -verbose
 detailed_route -output_drc $reports/drc.rpt -or_seed 0 -droute_end_iter 64 -droute_time_limit 3600 -verbose 1

@@ -87,25 +87,35 @@ def main():
         failures.append(f"nets/touched_missing {' '.join(missing[:10])}")
     rewired = []
     reconnected = []
+    created = []
     for name in sorted(set(base_nets) | set(final_nets)):
         before, after = base_nets.get(name), final_nets.get(name)
-        if before is None or after is None:
-            failures.append(f"nets/{'added' if before is None else 'removed'} {name}")
+        if after is None:
+            failures.append(f"nets/removed {name}")
+            continue
+        # A net with a driver alone, such as an old output whose loads moved, has nothing to route.
+        if name in touched and not after.routing and " ".join(after.header).count("(") > 1:
+            failures.append(f"nets/unrouted {name}")
+        if before is None:
+            if name in touched:
+                created.append(name)
+            else:
+                failures.append(f"nets/added {name} (not touched)")
             continue
         if before.routing != after.routing:
             rewired.append(name)
         if before.header != after.header:
             reconnected.append(name)
-        if name in touched and not after.routing:
-            failures.append(f"nets/unrouted {name}")
-    print(f"nets: {len(final_nets)}, wiring differs on {len(rewired)}, pins differ on {len(reconnected)}, "
-          f"{len(touched)} touched")
+    print(f"nets: {len(final_nets)}, {len(created)} new, wiring differs on {len(rewired)} others, pins differ on "
+          f"{len(reconnected)}, {len(touched)} touched")
+    for name in created:
+        print(f"new {name}")
     for name in rewired:
         print(f"rewired {name}{'' if name in touched else ' (not touched)'}")
     outside = sorted((set(rewired) | set(reconnected)) - touched)
     if outside:
         failures.append(f"nets/outside_touched {len(outside)}: {' '.join(outside[:10])}")
-    unchanged = sorted(touched - set(rewired))
+    unchanged = sorted(touched - set(rewired) - set(created))
     if unchanged:
         print(f"touched nets with their old wiring: {' '.join(unchanged)}")
 

@@ -57,10 +57,10 @@ reason = "scan flops are swapped in and chains stitched after the floorplan and 
 # those of the base's final database. The netlist, logic and clock tree are not kept: the change
 # connects spare cells, and its two flops join the register bank leaves as new sinks.
 [frozen]
-start = "build/flow/final.odb"
+start = "build/flow/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "a metal-only ECO on the base's spare cells, rerouting only the nets it connects"
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "a metal-only ECO on the base's spare cells: it routes the nets it connects on M2 to M5 and takes their old wires off M1 to M6, so M1 to M6 and V1 to V5 change and the layers listed are held"
 
 # RELEASE 1.3 ECO TARGETS
 # No cell is added, removed, moved or resized, only the nets that the change connects are routed
@@ -80,6 +80,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"        # the nets that the change connects, as the plan counts them
+max = 51
 
 [[goal]]
 figure = "setup_slack_ns"
