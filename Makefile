@@ -50,7 +50,11 @@ $(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl flow/scan_enable_tree.tcl t
 $(FLOW_DIR)/5_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
 	$(call PNR_STAGE,scan_stitch)
 
-$(eval $(call stamp,detail_place,flow/detail_place.tcl tools/flow.mk constraints/flow.sdc $(FLOW_DIR)/5_scan_stitch.odb))
+$(eval $(call stamp,spares,flow/spares.tcl tools/flow.mk constraints/flow.sdc $(FLOW_DIR)/5_scan_stitch.odb))
+$(FLOW_DIR)/5_spares.odb: $(STAMPS)/spares.sha
+	$(call PNR_STAGE,spares)
+
+$(eval $(call stamp,detail_place,flow/detail_place.tcl tools/flow.mk constraints/flow.sdc $(FLOW_DIR)/5_spares.odb))
 $(FLOW_DIR)/6_detail_place.odb: $(STAMPS)/detail_place.sha
 	$(call PNR_STAGE,detail_place)
 
@@ -60,7 +64,7 @@ $(FLOW_DIR)/reports/6_detail_place/timing.txt: $(STAMPS)/report_placed.sha
 place: $(FLOW_DIR)/reports/6_detail_place/timing.txt
 	@cat $(FLOW_DIR)/reports/6_detail_place/timing.txt $(FLOW_DIR)/reports/6_detail_place/checks.txt
 
-$(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/6_detail_place.def: %.def: %.odb ;
+$(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/5_spares.def $(FLOW_DIR)/6_detail_place.def: %.def: %.odb ;
 
 # PICTURE AND CHECKS
 $(eval $(call stamp,picture,flow/picture.tcl tools/flow.mk $(FLOW_DIR)/6_detail_place.def))

@@ -397,6 +397,11 @@ clock_tree_synthesis -clk_nets [list $tree_root] -no_tree_balance \
 report_cts
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The spare flops are fixed only now that the tree stands, since the builder stops at a fixed flop.
+foreach inst [$block getInsts] {
+    if {[string match spare_*_sdfh_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # The builder can put a tap a level below the others and about 20 ps later, behind a buffer that
 # drives nothing else (two of 62 taps in one run) or behind another tap (one of 77). Such a tap is
 # moved up to its driver's input, and a driver left without loads goes, until every tap is at the most

@@ -1,6 +1,6 @@
 # DESIGN
 foreach file $::env(FLOW_LIBS) { read_liberty $file }
-read_db $::env(FLOW_DIR)/5_scan_stitch.odb
+read_db $::env(FLOW_DIR)/5_spares.odb
 read_sdc constraints/flow.sdc
 source $::env(FLOW_PLATFORM)/setRC.tcl
 set_dont_use {FAx1* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}

@@ -29,7 +29,10 @@ set arrivals {}
 set total 0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $scan} continue
-    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    # An unused spare flop has its clock on its cluster's tie net and stays off the chains.
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && [string match spare_*_tie0 [$clock getName]]} continue
+    set driver [net_driver $clock]
     if {$driver eq ""} { error "scan_restitch: [$inst getName] has no clock driver" }
     set leaf [[$driver getInst] getName]
     if {![dict exists $arrivals $leaf]} {
