@@ -110,6 +110,33 @@ check-layout-refuses: $(FLOW_DIR)/final.def
 	rm $(FLOW_DIR)/swapped/swapped.def
 	grep '^FAIL scan/leaf_runs' $(FLOW_DIR)/swapped/check.txt
 
+# The spare rules must refuse a layout without one cluster and one whose spare flop has its clock off
+# the tie. The cluster nearest to the cell farthest from every cluster goes from one copy, and
+# SPARE_FLOP loses its CLK connection in another, so that it counts as a flop in use off every chain.
+SPARES_FROM ?= $(FLOW_DIR)/final.def
+SPARE_FLOP ?= spare_000_sdfh_1
+.PHONY: check-spares-refuses
+check-spares-refuses: $(SPARES_FROM)
+	rm -rf $(FLOW_DIR)/spares_cut; mkdir -p $(FLOW_DIR)/spares_cut
+	$(PYTHON) flow/check_floorplan.py $< > $(FLOW_DIR)/spares_cut/whole.txt || true
+	grep '^pass spares/distance' $(FLOW_DIR)/spares_cut/whole.txt
+	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    far = re.search(r'^pass spares/distance .* farthest (\S+) ', open(sys.argv[2]).read(), re.M).group(1); \
+	    place = lambda name: [int(v) for v in re.search(r'^ *- ' + re.escape(name) + r' \S+ .*?[(] (-?\d+) (-?\d+) [)]', text, re.M).groups()]; \
+	    x, y = place(far); \
+	    spares = re.findall(r'^ *- (spare_(\d+)_\w+) \S+ .*?[(] (-?\d+) (-?\d+) [)]', text, re.M); \
+	    cluster = min(spares, key=lambda s: abs(int(s[2]) - x) + abs(int(s[3]) - y))[1]; \
+	    print(f'spare cluster {cluster} taken out, nearest to {far}'); \
+	    cut = re.sub(r'^ *- spare_' + cluster + r'_\w+ [^;]*;\n', '', text, flags=re.M); \
+	    open(sys.argv[3], 'w').write(cut)" $< $(FLOW_DIR)/spares_cut/whole.txt $(FLOW_DIR)/spares_cut/cut.def
+	! $(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/spares_cut/cut.def > $(FLOW_DIR)/spares_cut/cut.txt
+	grep '^FAIL spares/distance' $(FLOW_DIR)/spares_cut/cut.txt
+	sed -E 's/\( $(SPARE_FLOP) CLK \) ?//' $< > $(FLOW_DIR)/spares_cut/untied.def
+	! cmp -s $< $(FLOW_DIR)/spares_cut/untied.def
+	! $(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/spares_cut/untied.def > $(FLOW_DIR)/spares_cut/untied.txt
+	grep '^FAIL scan/coverage .*$(SPARE_FLOP)' $(FLOW_DIR)/spares_cut/untied.txt
+	rm $(FLOW_DIR)/spares_cut/cut.def $(FLOW_DIR)/spares_cut/untied.def
+
 # Synthesis through the stitched global placement, held to the constraint, macro and supply checks.
 ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
 	FLOW_STAGE=5_scan_stitch FLOW_STRICT=1 $(PNR_RUN) -log $(LOGS)/ci_checks.log flow/report_placed.tcl > /dev/null
@@ -138,7 +165,7 @@ early: placed-def
 clean:
 	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def \
 	    $(FLOW_DIR)/*.v $(FLOW_DIR)/*.rpt $(FLOW_DIR)/*.json $(FLOW_DIR)/*.txt $(FLOW_DIR)/*.png $(FLOW_DIR)/turned \
-	    $(FLOW_DIR)/swapped
+	    $(FLOW_DIR)/swapped $(FLOW_DIR)/spares_cut
 
 # MODEL, BENCH AND SIGN-OFF
 include model/model.mk
@@ -166,7 +193,8 @@ signoff: route
 	for check in gate-table equiv-synth equiv-synth-refuses equiv-placed equiv-refuses equiv-final \
 	    equiv-final-refuses clock-check clock-check-refuses check-vt check-layout scan-shift scan-shift-refuses \
 	    scan-shift-protocol-refuses test-pins-refuses scan-patterns \
-	    scan-bankmux scan-bankmux-refuses xcheck cell-count cell-count-refuses check-layout-refuses chain-report; do \
+	    scan-bankmux scan-bankmux-refuses xcheck cell-count cell-count-refuses check-layout-refuses check-spares-refuses \
+	    chain-report; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	$(SIGNOFF) run signoff/bigfork_ilf.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \

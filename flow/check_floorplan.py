@@ -6,6 +6,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+import numpy
+
 HALO = 2.0
 CHANNEL = 4.0
 UTILIZATION = 0.52
@@ -21,6 +23,13 @@ CHAIN_HOP_UM = 150.0
 # leaf (6 in the first run), so up to two a chain are accepted.
 CHAIN_HANDED_MAX = 24
 SIGNAL_LAYERS = [f"M{n}" for n in range(1, 8)]
+# Every functional cell must lie within this Manhattan distance of a cell of a complete spare cluster,
+# centre to centre, and the spares must take this share of the cell area.
+SPARE_DISTANCE_UM = 30.0
+SPARE_SHARE = (0.01, 0.02)
+SPARE_MIX = {"tielo": 1, "inv": 2, "nand2": 2, "nor2": 2, "ao21": 1, "ao32": 1, "oa21": 1, "xor2": 1, "buf": 1,
+             "sdfh": 1, "tiehi": 1}
+SPARE = re.compile(r"spare_(\d+)_([a-z0-9]+)_(\d+)$")
 ROW_ORDER = ([f"u_lbuf_chroma_{n}" for n in range(4)] + [f"u_lbuf_luma_{n}" for n in range(10)]
              + [f"u_lbuf_chroma_{n}" for n in range(4, 8)])
 COLUMN = ["u_colstore_luma", "u_edge_params", "u_colstore_chroma"]
@@ -95,13 +104,15 @@ def main():
           f"{start:.3f} of the core (scan cells, macros)" + (", in the outline frozen at 0.521" if frozen else ""))
 
     # COMPONENTS
-    macros, cells = {}, []
+    macros, cells, fixed = {}, [], set()
     for statement in statements(parts["COMPONENTS"]):
         match = re.match(r"- (\S+) (\S+) .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement, re.S)
         if not match:
             cells.append(None)
             continue
-        name, master, _, x, y, orient = match.groups()
+        name, master, status, x, y, orient = match.groups()
+        if status == "FIXED":
+            fixed.add(unescape(name))
         w, h = sizes.get(master, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
@@ -150,6 +161,53 @@ def main():
     check("halo/cells", not intruders, f"{len(intruders)} cells inside a halo {intruders[:3]}")
     check("macros/core", all(core[0] <= b[0] and core[1] <= b[1] and b[2] <= core[2] + 1e-6 and b[3] <= core[3] + 1e-6
                             for _, _, b in macros.values()), "every macro inside the core")
+
+    # SPARE CELLS
+    # A cluster is complete when it holds the whole mix, fixed and abutted in one row. Fill, decap and
+    # taps are no functional cells.
+    clusters = {}
+    for name, master, box in cells:
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault(match.group(1), []).append((match.group(2), name, master, box))
+    complete, faulty = {}, []
+    for cluster, members in sorted(clusters.items()):
+        mix = Counter(kind for kind, *_ in members)
+        boxes = sorted(box for *_, box in members)
+        abutted = all(abs(a[2] - b[0]) < 1e-3 for a, b in zip(boxes, boxes[1:]))
+        one_row = len({round(box[1], 3) for box in boxes}) == 1
+        if mix == Counter(SPARE_MIX) and abutted and one_row and all(name in fixed for _, name, _, _ in members):
+            complete[cluster] = members
+        else:
+            faulty.append(cluster)
+    spare_cells = [member for members in clusters.values() for member in members]
+    check("spares/clusters", complete and not faulty,
+          f"{len(complete)} complete clusters of {sum(SPARE_MIX.values())} cells, fixed and abutted in one row; "
+          f"incomplete or loose {faulty[:4]}")
+
+    spare_names = {name for _, name, _, _ in spare_cells}
+    functional = [(n, b) for n, m, b in cells if n not in spare_names and not m.startswith(("TAPCELL", "FILLER", "DECAP"))]
+    targets = numpy.array([((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for members in complete.values() for *_, b in members])
+    worst = (float("inf"), "no complete cluster")
+    if len(targets) and functional:
+        points = numpy.array([((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for _, b in functional])
+        nearest = numpy.empty(len(points))
+        for start in range(0, len(points), 4096):
+            chunk = points[start:start + 4096]
+            nearest[start:start + 4096] = (numpy.abs(chunk[:, None, 0] - targets[None, :, 0])
+                                           + numpy.abs(chunk[:, None, 1] - targets[None, :, 1])).min(axis=1)
+        far = int(nearest.argmax())
+        worst = (float(nearest[far]), functional[far][0])
+    check("spares/distance", worst[0] <= SPARE_DISTANCE_UM,
+          f"every functional cell within {worst[0]:.1f} um of a complete cluster, farthest {worst[1]} "
+          f"(limit {SPARE_DISTANCE_UM:.0f})")
+
+    spare_area = sum((b[2] - b[0]) * (b[3] - b[1]) for *_, b in spare_cells)
+    logic_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, m, b in cells if not m.startswith(("TAPCELL", "FILLER", "DECAP")))
+    share = spare_area / logic_area if logic_area else 0.0
+    check("spares/area", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+          f"{len(spare_cells)} spare cells, {spare_area:.1f} um2, {100 * share:.2f}% of {logic_area:.1f} um2 of cells "
+          f"(limits {100 * SPARE_SHARE[0]:.0f}% to {100 * SPARE_SHARE[1]:.0f}%)")
 
     # PINS
     pins, directions = {}, {}
@@ -208,6 +266,16 @@ def main():
     plain = [n for n, m in masters.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", m)]
     check("scan/swapped", not plain and scan_cells, f"{len(scan_cells)} SDFHx1 flops, {len(plain)} without scan")
 
+    # An unused spare flop has CLK, D, SI and SE on its own cluster's tie net. It is held there, not a
+    # scan cell. A spare flop with any of them elsewhere is in use and must be on a chain like any flop.
+    def tied(name):
+        match = SPARE.match(name)
+        return bool(match) and all(net_of.get((name, pin)) == f"spare_{match.group(1)}_tie0" for pin in ("CLK", "D", "SI", "SE"))
+
+    spare_flops = {n for n in scan_cells if SPARE.match(n)}
+    held = {n for n in spare_flops if tied(n)}
+    scan_cells -= held
+
     def follow(net, seen):
         # Repair splits long nets with buffers and inverter pairs, so the walk passes through both.
         found = []
@@ -244,7 +312,11 @@ def main():
         check(f"scan/chain_{index}", not broken and length > 0, broken or f"{length} flops")
     spread = (max(lengths) - min(lengths)) / max(max(lengths), 1)
     check("scan/balance", spread <= CHAIN_SPREAD, f"lengths {min(lengths)} to {max(lengths)} ({100 * spread:.1f}%)")
-    check("scan/coverage", chained == scan_cells, f"{len(chained)} of {len(scan_cells)} flops on chains")
+    check("scan/coverage", chained == scan_cells, f"{len(chained)} of {len(scan_cells)} flops on chains"
+          + (f", off the chains {sorted(scan_cells - chained)[:3]}" if scan_cells - chained else ""))
+    check("scan/spares", not held & chained,
+          f"{len(held)} unused spare flops held on their tie nets and off every chain, "
+          f"{len(spare_flops - held)} in use counted as scan flops")
 
     # CHAIN ORDER
     # A flop's leaf is the net on its clock pin, and a tree gives every flop a buffer there. Before the
