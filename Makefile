@@ -137,11 +137,13 @@ check-spares-refuses: $(SPARES_FROM)
 	grep '^FAIL scan/coverage .*$(SPARE_FLOP)' $(FLOW_DIR)/spares_cut/untied.txt
 	rm $(FLOW_DIR)/spares_cut/cut.def $(FLOW_DIR)/spares_cut/untied.def
 
-# Synthesis through the stitched global placement, held to the constraint, macro and supply checks.
-ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
-	FLOW_STAGE=5_scan_stitch FLOW_STRICT=1 $(PNR_RUN) -log $(LOGS)/ci_checks.log flow/report_placed.tcl > /dev/null
-	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/reports/5_scan_stitch/legalized.def
-	$(MAKE) --no-print-directory check-floorplan-refuses TURN_FROM=$(FLOW_DIR)/reports/5_scan_stitch/legalized.def
+# Synthesis through the stitched global placement and the spares, held to the constraint, macro and
+# supply checks.
+ci-flow: $(FLOW_DIR)/5_spares.odb
+	FLOW_STAGE=5_spares FLOW_STRICT=1 $(PNR_RUN) -log $(LOGS)/ci_checks.log flow/report_placed.tcl > /dev/null
+	$(PYTHON) flow/check_floorplan.py $(FLOW_DIR)/reports/5_spares/legalized.def
+	$(MAKE) --no-print-directory check-floorplan-refuses TURN_FROM=$(FLOW_DIR)/reports/5_spares/legalized.def
+	$(MAKE) --no-print-directory check-spares-refuses SPARES_FROM=$(FLOW_DIR)/reports/5_spares/legalized.def
 
 tool-versions:
 	@$(TOOL_VERSIONS)

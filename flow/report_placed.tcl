@@ -27,6 +27,27 @@ source $::env(FLOW_PLATFORM)/setRC.tcl
 estimate_parasitics -placement
 
 # TIMING BY MODE
+# Each warning with the pins listed below it, and how many of them are clock pins of unused spare flops,
+# which stay on their cluster's tie net. A warning of unclocked pins passes when it names those alone.
+proc held_spares {text} {
+    set records {}
+    foreach line [split $text \n] {
+        if {[string match Warning:* $line]} {
+            lappend records [list $line {} 0]
+        } elseif {[llength $records] && [regexp {^\s+(\S+)$} $line -> pin]} {
+            lassign [lindex $records end] warning pins spares
+            lappend pins $pin
+            if {[regexp {^(spare_(\d+)_sdfh_\d+)/CLK$} $pin -> name cluster]} {
+                set inst [$::block findInst $name]
+                set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+                if {$net ne "NULL" && [$net getName] eq "spare_${cluster}_tie0"} { incr spares }
+            }
+            lset records end [list $warning $pins $spares]
+        }
+    }
+    return $records
+}
+
 set summary [open $reports/timing.txt w]
 puts $summary [format "%-6s %10s %12s %10s %14s" mode setup_wns setup_tns hold_wns unconstrained]
 foreach mode $modes {
@@ -37,8 +58,18 @@ foreach mode $modes {
     close $file
     set unconstrained 0
     regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained
-    set warnings [regexp -all -line {^Warning:} $text]
-    verdict constrained/$mode [expr {$warnings == 0}] "$unconstrained unconstrained endpoints, $warnings warnings"
+    set warnings 0
+    set held 0
+    foreach record [held_spares $text] {
+        lassign $record line pins spares
+        if {[string match {*unclocked register/latch pins*} $line] && [llength $pins] && $spares == [llength $pins]} {
+            incr held $spares
+        } else {
+            incr warnings
+        }
+    }
+    verdict constrained/$mode [expr {$warnings == 0}] \
+        "$unconstrained unconstrained endpoints, $warnings warnings, $held unused spare flops unclocked on their tie nets"
 
     set scene [sta::find_scene ${mode}_ss]
     set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
