@@ -23,6 +23,18 @@ if {![llength $::env(FLOW_FAST_LIBS)]} { error "FLOW_FAST_LIBS names no library"
 foreach file $::env(FLOW_FAST_LIBS) { read_liberty $file }
 set fast_libs [concat $::env(FLOW_FAST_LIBS) [lsearch -all -inline $::env(FLOW_LIBS) *fakeram*]]
 read_db $database
+
+# CLOCK_UNTIE_SPARE takes the named spare flop's clock pin off its tie net in this session, so the
+# check can be seen to fail on a spare that is neither held nor clocked.
+set untie [setting CLOCK_UNTIE_SPARE ""]
+if {$untie ne ""} {
+    set spare [[ord::get_db_block] findInst $untie]
+    if {$spare eq "NULL"} { error "no instance $untie to untie" }
+    set clock_pin [$spare findITerm CLK]
+    $spare setDoNotTouch 0
+    if {[$clock_pin getNet] ne "NULL"} { [$clock_pin getNet] setDoNotTouch 0 }
+    $clock_pin disconnect
+}
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
@@ -196,7 +208,15 @@ foreach pin $sinks {
     set above [expr {$leaf eq "" ? "" : [dict get $parent $leaf]}]
     dict lappend groups [expr {$above ne "" && [lsearch -exact $gates $above] >= 0 ? "gated" : "ungated"}] $arrival
 }
-set register_count [llength [all_registers -clock_pins]]
+# An unused spare flop has its clock pin on its cluster's tie net. It is held there and is no sink. A
+# spare in use hangs on the tree like any flop.
+set held {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [regexp {^spare_\d+_tie0$} [$net getName]]} { lappend held [$inst getName]/CLK }
+}
+set register_count [expr {[llength [all_registers -clock_pins]] - [llength $held]}]
 set arrivals [lsort -real -index 0 $arrivals]
 lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin
@@ -256,6 +276,8 @@ file mkdir [file dirname $report_file]
 set report [open $report_file w]
 puts $report "database  $database ($estimate, SS unless marked TT or FF)"
 puts $report [format "sinks     %d of %d register and macro clock pins, %d tree cells" [llength $sinks] $register_count $cells]
+puts $report [format "held      %d spare flop clock pins on their tie nets%s" [llength $held] \
+    [expr {[llength $held] ? ", [join [lrange [lsort $held] 0 1] {, }] and more" : ""}]]
 puts $report [format "stages    sinks at depth %s, %d leaves, %d gates and %d stand-ins above them, %d cells out of place" \
     [join [lsort -integer [dict keys $sink_depths]] ", "] [dict size $leaves] [llength $gates] [llength $standins] \
     [expr {$misplaced + $stray_gates}]]

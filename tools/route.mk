@@ -145,7 +145,9 @@ clock-check: $(CLOCK_DB)
 	    status=$$?; cat $(FLOW_DIR)/reports/clock_check.txt $(LOGS)/clock_check.time; exit $$status
 
 # The check must fail once the skew limit lies below the measured skew, once the limit on the gates'
-# output slew lies below what the gates give, and once the FF slew limit lies below the FF slew.
+# output slew lies below what the gates give, once the FF slew limit lies below the FF slew, and once a
+# spare flop's clock pin is off its tie, since that flop is then neither held nor a sink.
+CLOCK_SPARE ?= spare_000_sdfh_1
 clock-check-refuses: $(CLOCK_DB)
 	! env CLOCK_DB=$(CLOCK_DB) CLOCK_SKEW_PS=5 CLOCK_REPORT=$(FLOW_DIR)/reports/clock_check_refuses.txt \
 	    $(PNR_RUN) -log $(LOGS)/clock_check_refuses.log scripts/clock_check.tcl > /dev/null
@@ -156,6 +158,9 @@ clock-check-refuses: $(CLOCK_DB)
 	! env CLOCK_DB=$(CLOCK_DB) CLOCK_FAST_SLEW_PS=30 CLOCK_REPORT=$(FLOW_DIR)/reports/clock_check_refuses_fast.txt \
 	    $(PNR_RUN) -log $(LOGS)/clock_check_refuses_fast.log scripts/clock_check.tcl > /dev/null
 	grep '^FAIL fast slew$$' $(FLOW_DIR)/reports/clock_check_refuses_fast.txt
+	! env CLOCK_DB=$(CLOCK_DB) CLOCK_UNTIE_SPARE=$(CLOCK_SPARE) CLOCK_REPORT=$(FLOW_DIR)/reports/clock_check_refuses_spare.txt \
+	    $(PNR_RUN) -log $(LOGS)/clock_check_refuses_spare.log scripts/clock_check.tcl > /dev/null
+	grep '^FAIL .*coverage' $(FLOW_DIR)/reports/clock_check_refuses_spare.txt
 
 check-vt: $(FLOW_DIR)/final.v
 	$(PYTHON) scripts/check_vt.py $<
