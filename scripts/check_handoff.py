@@ -300,7 +300,14 @@ def main():
           f"{len(chains)} chains, {sum(count for _, count, _ in chains)} flops, "
           f"{min((count for _, count, _ in chains), default=0)} to {max((count for _, count, _ in chains), default=0)} a chain")
     listed = [name for _, _, names in chains for name in names]
-    scan_flops = {name for name, (master, _) in netlist.cells.items() if master.startswith("SDF")}
+    # An unused spare flop, with CLK, D, SI and SE on its cluster's tie net, is held there and no scan
+    # flop. A spare in use must be on a chain like any flop.
+    def held(name, pins):
+        cluster = re.match(r"spare_(\d+)_", name)
+        return bool(cluster) and all(pins.get(pin) == f"spare_{cluster.group(1)}_tie0" for pin in ("CLK", "D", "SI", "SE"))
+
+    scan_flops = {name for name, (master, pins) in netlist.cells.items() if master.startswith("SDF") and not held(name, pins)}
+    spare_flops = {name for name, (master, pins) in netlist.cells.items() if master.startswith("SDF") and held(name, pins)}
     strangers = [name for name in listed if name not in scan_flops]
     check("chains/cells", listed and not strangers and len(set(listed)) == len(listed) == len(scan_flops),
           f"{len(set(listed))} of {len(scan_flops)} scan flops of the netlist; not a scan flop {strangers[:4]}")
@@ -360,6 +367,10 @@ def main():
     absent = [cell for cell, master in fail_bits.values() if netlist.cells.get(cell, ("",))[0] != master]
     check("bist_pins/macros", sorted(fail_bits) == list(range(21)) and not absent,
           f"{len(fail_bits)} BIST_FAIL bits; without that macro in the netlist {absent[:4]}")
+    named = {line.split()[1] for line in listed_pins["test_pins"] if len(line.split()) == 2 and line.split()[0] == "spare"}
+    check("test_pins/spares", spare_flops and named == spare_flops,
+          f"{len(named)} spare flops named, {len(spare_flops)} unused in the netlist; "
+          f"not named {sorted(spare_flops - named)[:2]}; named but not unused {sorted(named - spare_flops)[:2]}")
     wanted = {"START", "BIST_BUSY", "BIST_DONE", "BIST_REFUSED", "BIST_FAIL"}
     check("bist_pins/fields", wanted <= fields, f"{len(fields)} fields; missing {sorted(wanted - fields)}")
 

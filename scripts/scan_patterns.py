@@ -348,7 +348,10 @@ def main():
 
     if args.netlist:
         cells, driver = read_netlist(args.netlist)
-        flop_of = {register_bit(name): name for name, (cell, _) in cells.items() if cell.startswith("SDFH")}
+        # Unused spare flops, with CLK, D, SI and SE on their cluster's tie net, are on no chain.
+        held = {name for name, (cell, pins) in cells.items() if cell.startswith("SDFH") and re.match(r"spare_\d+_", name)
+                and all(pins.get(pin) == re.sub(r"^(spare_\d+)_.*", r"\1_tie0", name) for pin in ("CLK", "D", "SI", "SE"))}
+        flop_of = {register_bit(name): name for name, (cell, _) in cells.items() if cell.startswith("SDFH") and name not in held}
         if set(flop_of) != present:
             sys.exit("scan_patterns: the netlist's scan flops are not the chains' flops")
         check_stitching(cells, driver, chains, flop_of)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the test pin list and the BIST pin list of the hand-off from the RTL, the constraints and the
-interface document."""
+"""Writes the test pin list and the BIST pin list of the hand-off from the RTL, the constraints, the
+interface document and the final netlist's spare flops."""
 import re
 import sys
 from pathlib import Path
@@ -245,6 +245,18 @@ def bist_map(root, top, regs):
     return fields, bits
 
 
+def spare_flops(netlist):
+    """The spare flops of the netlist, each with whether it is unused: CLK, D, SI and SE on its cluster's
+    tie-low net."""
+    flops = {}
+    for name, body in re.findall(r"^\s*SDFH\w+\s+(spare_\w+)\s*\((.*?)\);", netlist.read_text(), re.M | re.S):
+        cluster = re.match(r"spare_(\d+)_", name)
+        pins = dict(re.findall(r"\.(\w+)\(\s*([^)\s]*)\s*\)", body))
+        tie = f"spare_{cluster.group(1)}_tie0" if cluster else None
+        flops[name] = all(pins.get(pin) == tie for pin in ("CLK", "D", "SI", "SE"))
+    return flops
+
+
 def test_cycles(bist):
     values = {}
     for name, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", bist):
@@ -258,6 +270,9 @@ def main():
     bist_out = Path(sys.argv[3])
     interface_path = Path(sys.argv[sys.argv.index("--interface") + 1]) if "--interface" in sys.argv \
         else root / "doc" / "interface.rst"
+    if "--netlist" not in sys.argv:
+        sys.exit("test_pins: --netlist names no netlist, so the spare flops cannot be listed")
+    netlist = Path(sys.argv[sys.argv.index("--netlist") + 1])
     top = (root / "rtl" / f"{TOP}.sv").read_text()
     regs = (root / "rtl" / "ilf_regs.sv").read_text()
     interface = interface_path.read_text()
@@ -334,13 +349,17 @@ def main():
     unknown = listed - set(ports)
     if unknown:
         fail(f"listed pins without a port: {sorted(unknown)}")
+    spares = spare_flops(netlist)
+    held = sorted(name for name, unused in spares.items() if unused)
+    if not spares:
+        fail(f"{netlist} has no spare flops")
     if failures:
         return 1
 
     # TEST PINS
     lines = [f"# {TOP} test pins, written by scripts/test_pins.py from the RTL, the constraints of each",
-             "# mode and the interface document. capture: scan_en 0, test_mode 1. The BIST registers are",
-             f"# in {TOP}_bist_pins.txt.",
+             "# mode, the interface document and the final netlist. capture: scan_en 0, test_mode 1. The BIST",
+             f"# registers are in {TOP}_bist_pins.txt.",
              "",
              f"{'pin':<12} {'dir':<6} {'width':>5}  " + " ".join(f"{mode:<8}" for mode in MODES) + "  use"]
     for name, values, use in PINS:
@@ -349,6 +368,10 @@ def main():
     lines += ["", f"{'clock gates':<12} test pin scan_en: the register banks ({len(test_pins['scan_en'])} instances in "
               f"the RTL text of {len(set(test_pins['scan_en']))} modules, copied by region in the layout); "
               "test pin test_mode: the BIST controller's gate"]
+    lines += ["", f"{'spare flops':<12} {len(held)} unused spare flops of {len(spares)}, held with CLK, D, SI and SE "
+              "on their cluster's tie-low net: never clocked, on no chain and not in the chain file. A spare in use",
+              f"{'':<12} is an ordinary scan flop of the chain file."]
+    lines += [f"{'spare':<12} {name}" for name in held]
     test_out.write_text("\n".join(lines) + "\n")
 
     # BIST PINS
@@ -377,7 +400,7 @@ def main():
     for bit, name, cell, macro in bits:
         lines.append(f"bit {bit:<8} {name:<20} {cell:<28} {macro}")
     bist_out.write_text("\n".join(lines) + "\n")
-    print(f"test_pins: {len(PINS)} pins in {test_out}; {len(register_pins) + len(held) + 1} pins, "
+    print(f"test_pins: {len(PINS)} pins and {len(held)} unused spare flops in {test_out}; {len(register_pins) + len(held) + 1} pins, "
           f"{len(fields)} fields and {len(bits)} BIST_FAIL bits in {bist_out}")
     return 0
 

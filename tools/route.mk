@@ -80,22 +80,26 @@ $(HANDOFF_DIR)/bigfork_ilf_scan_chains.txt: $(FLOW_DIR)/final.odb
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/scan_chains.txt $@
 
-# The test pin list and the BIST pin list, from the RTL, the constraints of each mode and the
-# interface document.
+# The test pin list and the BIST pin list, from the RTL, the constraints of each mode, the interface
+# document and the final netlist, whose unused spare flops the test pin list names.
 HANDOFF_PINS := $(HANDOFF_DIR)/bigfork_ilf_test_pins.txt $(HANDOFF_DIR)/bigfork_ilf_bist_pins.txt
-$(HANDOFF_PINS) &: scripts/test_pins.py $(wildcard rtl/*.sv) doc/interface.rst $(MODES:%=constraints/%.sdc)
+$(HANDOFF_PINS) &: scripts/test_pins.py $(wildcard rtl/*.sv) doc/interface.rst $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/final.v
 	@mkdir -p $(HANDOFF_DIR)
-	$(PYTHON) scripts/test_pins.py . $(HANDOFF_PINS)
+	$(PYTHON) scripts/test_pins.py . $(HANDOFF_PINS) --netlist $(FLOW_DIR)/final.v
 
-# The list must refuse constraints that hold scan_en in shift: a copy of them gets the case analysis back.
-test-pins-refuses: scripts/test_pins.py $(MODES:%=constraints/%.sdc)
+# The list must refuse constraints that hold scan_en in shift (a copy of them gets the case analysis
+# back) and a netlist without spare flops (the synthesized one).
+test-pins-refuses: scripts/test_pins.py $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/final.v
 	rm -rf $(HANDOFF_DIR)_pins; mkdir -p $(HANDOFF_DIR)_pins/constraints
 	ln -s $(abspath rtl doc) $(HANDOFF_DIR)_pins/
 	cp $(MODES:%=constraints/%.sdc) $(HANDOFF_DIR)_pins/constraints/
 	echo 'set_case_analysis 1 [get_ports scan_en]' >> $(HANDOFF_DIR)_pins/constraints/shift.sdc
 	! $(PYTHON) scripts/test_pins.py $(HANDOFF_DIR)_pins $(HANDOFF_DIR)_pins/test_pins.txt $(HANDOFF_DIR)_pins/bist_pins.txt \
-	    2> $(HANDOFF_DIR)_pins/check.txt
+	    --netlist $(FLOW_DIR)/final.v 2> $(HANDOFF_DIR)_pins/check.txt
 	grep 'shift constraints hold scan_en at 1' $(HANDOFF_DIR)_pins/check.txt
+	! $(PYTHON) scripts/test_pins.py . $(HANDOFF_DIR)_pins/test_pins.txt $(HANDOFF_DIR)_pins/bist_pins.txt \
+	    --netlist $(FLOW_DIR)/synth.v 2> $(HANDOFF_DIR)_pins/spares.txt
+	grep 'has no spare flops' $(HANDOFF_DIR)_pins/spares.txt
 
 # The bank-mux scan patterns, as committed.
 $(HANDOFF_DIR)/bigfork_ilf_scan_patterns/patterns.txt: $(wildcard tests/cases/scan_bankmux/*)
@@ -131,7 +135,7 @@ handoff-refuses: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF_DIR)_bist; mkdir -p $(HANDOFF_DIR)_bist
 	sed 's/^18          ``u_edge_params``/19          ``u_edge_params``/' doc/interface.rst > $(HANDOFF_DIR)_bist/interface.rst
 	! $(PYTHON) scripts/test_pins.py . $(HANDOFF_DIR)_bist/test_pins.txt $(HANDOFF_DIR)_bist/bist_pins.txt \
-	    --interface $(HANDOFF_DIR)_bist/interface.rst 2> $(HANDOFF_DIR)_bist/check.txt
+	    --interface $(HANDOFF_DIR)_bist/interface.rst --netlist $(FLOW_DIR)/final.v 2> $(HANDOFF_DIR)_bist/check.txt
 	grep 'BIST_FAIL bit 18 .*u_edge_params' $(HANDOFF_DIR)_bist/check.txt
 
 # CHECKS
