@@ -17,9 +17,40 @@ CLASSES = [
     ("scan-out buffers", r"^scan_out_buffer_"),
     ("scan-enable tree", r"^scan_en_(trunk|branch|leaf|inverter)_"),
     ("hold buffers", r"^hold\d+$"),
-    ("repair buffers", r"^(rebuffer|load_slew)\d+$"),
+    ("repair buffers", r"^(rebuffer|load_slew|wire)\d+$"),
     ("rebuilt logic", r"^remap\d+$"),
 ]
+
+
+# Spare cells by the name prefix of the spare stage, with the inputs that the stage ties low.
+SPARE = re.compile(r"^spare_(\d+)_[a-z0-9]+_\d+$")
+SPARE_INPUTS = {"INVx1": "A", "NAND2x1": "A B", "NOR2x1": "A B", "AO21x1": "A1 A2 B", "AO32x1": "A1 A2 A3 B1 B2",
+                "OA21x2": "A1 A2 B", "XOR2x2": "A B", "BUFx4": "A", "SDFHx1": "CLK D SE SI", "TIELOx1": "",
+                "TIEHIx1": ""}
+INSTANCE = re.compile(r"^\s*(\w+)\s+(spare_\w+)\s*\((.*?)\);", re.M | re.S)
+
+
+def spare_states(path):
+    """Each spare of the netlist as unused (every input on its cluster's tie net, outputs open), used
+    (rewired), or floating (an input on no net)."""
+    states = {}
+    with open(path) as file:
+        for master, name, body in INSTANCE.findall(file.read()):
+            match = SPARE.match(name)
+            if not match:
+                continue
+            tie = f"spare_{match.group(1)}_tie0"
+            pins = dict(re.findall(r"\.(\w+)\(\s*([^)\s]*)\s*\)", body))
+            inputs = SPARE_INPUTS.get(master.split("_ASAP7_")[0], "").split()
+            if master.startswith("TIELO"):
+                pins = {pin: net for pin, net in pins.items() if not (pin == "L" and net == tie)}
+            if any(not pins.get(pin) for pin in inputs):
+                states[name] = "floating"
+            elif all(net == tie for pin, net in pins.items() if pin in inputs) and set(pins) <= set(inputs):
+                states[name] = "unused"
+            else:
+                states[name] = "used"
+    return states
 
 
 def netlist(path):
@@ -49,9 +80,11 @@ def counted(master):
     return bool(ASAP7.search(master)) and not PHYSICAL.match(master)
 
 
-def classify(name, master, tree, synthesis):
+def classify(name, master, tree, synthesis, spares):
     if name in synthesis:
         return "synthesis cells kept"
+    if name in spares:
+        return "spare cells" if spares[name] == "unused" else "spares in use"
     for label, pattern in CLASSES:
         if re.match(pattern, name):
             if label == "repair buffers" and tree:
@@ -71,6 +104,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist written with the final database")
     parser.add_argument("stages", nargs="+", help="STAGE=LIST, cell lists of the stage databases in flow order, the final last")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", required=True, help="the spare stage's list of the spare cells it placed")
     parser.add_argument("--max", action="append", default=[], metavar="GROUP=COUNT",
                         help="most cells of a group: routed (all final cells), hold (hold buffers) or scan-enable (its classes)")
     args = parser.parse_args()
@@ -89,6 +123,9 @@ def main():
         stages.append((label, stage_list(path)))
     final_label, final = stages[-1]
     kept = {name: value for name, value in final.items() if counted(value[0])}
+
+    placed_spares = [line.split()[0] for line in open(args.spares) if line.strip()]
+    spares = spare_states(args.netlist)
 
     failures = []
     if set(kept) != set(written):
@@ -111,9 +148,18 @@ def main():
                 return label
         return "-"
 
+    # Every spare that the spare stage placed must reach the final database, and none may float.
+    missing = [name for name in placed_spares if name not in kept]
+    if not placed_spares or missing:
+        failures.append(f"spares: {len(missing)} of {len(placed_spares)} spare cells of {args.spares} missing from "
+                        f"the final database {missing[:3]}")
+    floating = sorted(name for name, state in spares.items() if state == "floating")
+    if floating:
+        failures.append(f"spares: {len(floating)} spare cells with an input on no net {floating[:3]}")
+
     table = defaultdict(Counter)
     for name, (master, tree) in kept.items():
-        group = classify(name, master, tree, synthesis)
+        group = classify(name, master, tree, synthesis, spares)
         table[group]["synthesis" if group == "synthesis cells kept" else made_in(name)] += 1
 
     removed = Counter(removed_in(name) for name in synthesis if name not in kept)
@@ -150,7 +196,8 @@ def main():
     header = f"{'class':22}" + "".join(f"{label:>{width}}" for label in ["synthesis"] + labels) + f"{'total':>9}"
     lines.append(header)
     lines.append("-" * len(header))
-    order = ["synthesis cells kept"] + [label for label, pattern in CLASSES] + ["scan-enable trunk", "cloned cells", "other"]
+    order = (["synthesis cells kept"] + [label for label, pattern in CLASSES]
+             + ["scan-enable trunk", "cloned cells", "spare cells", "spares in use", "other"])
     # The scan-enable rows stay in the table at zero, since repair on that net is what they watch for.
     for group in order:
         if group not in table and not group.startswith("scan-enable"):
@@ -172,7 +219,11 @@ def main():
     lines.append("")
     lines.append("patterns   " + "; ".join(f"{label} {pattern}" for label, pattern in CLASSES))
     lines.append("           synthesis cells kept: name in the synthesized netlist; scan-enable trunk: buffer or inverter")
-    lines.append("           reached from scan_en through buffers and inverters; cloned cells: a synthesis name with _N")
+    lines.append("           reached from scan_en through buffers and inverters; cloned cells: a synthesis name with _N;")
+    lines.append("           spare cells: spare_ with every input on its cluster's tie net; spares in use: spare_ rewired")
+    used = sum(1 for state in spares.values() if state == "used")
+    lines.append(f"spares     {len(placed_spares)} placed by the spare stage, {len(placed_spares) - len(missing)} in the final "
+                 f"database, {used} in use")
     counts = {"routed": total, "hold": sum(table.get("hold buffers", {}).values()),
               "scan-enable": sum(sum(stages_of.values()) for group, stages_of in table.items() if group.startswith("scan-enable"))}
     for group, most in limits.items():

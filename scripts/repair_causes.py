@@ -6,7 +6,7 @@ from collections import Counter, defaultdict
 
 from netlist_graph import Netlist
 
-REPAIR = re.compile(r"^(rebuffer|load_slew)\d+$")
+REPAIR = re.compile(r"^(rebuffer|load_slew|wire)\d+$")
 REPEATERS = ("BUF", "INV", "HB")
 # A tree of repeaters over this many sinks splits a load, and one over this span carries a long wire.
 FANOUT = 16

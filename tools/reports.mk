@@ -2,7 +2,7 @@
 # These read the signed-off databases as they stand. No target here depends on a file under build/flow,
 # so that a report can never start a stage of the flow again.
 REPORTS_DIR := build/reports
-CELL_STAGES := 1_floorplan 4_place 5_scan_stitch 6_detail_place 7_cts 8_global_route 10_finish final
+CELL_STAGES := 1_floorplan 4_place 5_scan_stitch 5_spares 6_detail_place 7_cts 8_global_route 10_finish final
 # The router's check of run 006 named this box as the tightest area after global routing.
 CONGESTION_BOX ?= 193.8 115.1 196.1 117.4
 
@@ -55,21 +55,41 @@ cell-count:
 	    CELLS_DB=$(FLOW_DIR)/$$stage.odb CELLS_LIST=$(REPORTS_DIR)/cells/$$stage.txt \
 	        $(PNR_RUN) -log $(REPORTS_DIR)/logs/cells_$$stage.log flow/list_cells.tcl > /dev/null || exit 1; \
 	done
-	$(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/final.v \
+	$(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/final.v --spares $(FLOW_DIR)/spares.txt \
 	    --out $(REPORTS_DIR)/cell_count.txt $(CELL_LIMITS) $(foreach stage,$(CELL_STAGES),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt)
 
-# The accounting must fail on a netlist that is not the final database's (the synthesized one), and
-# on a hold limit below the count.
+# The accounting must fail on a netlist that is not the final database's (the synthesized one), on a
+# hold limit below the count, on a spare that went missing and on a spare input left on no net. The
+# last two work on copies: one spare goes from the final list and netlist, and another spare's input
+# is taken off its tie.
+SPARE_GONE ?= spare_000_nand2_1
+SPARE_FLOATING ?= spare_001_inv_1
+REFUSE_CELLS := $(REPORTS_DIR)/refuses/cells
+EARLIER_LISTS = $(foreach stage,$(filter-out final,$(CELL_STAGES)),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt)
 cell-count-refuses:
-	@mkdir -p $(REPORTS_DIR)/refuses/cells
-	! $(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/synth.v \
-	    --out $(REPORTS_DIR)/refuses/cells/cell_count.txt \
+	@mkdir -p $(REFUSE_CELLS)
+	! $(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/synth.v --spares $(FLOW_DIR)/spares.txt \
+	    --out $(REFUSE_CELLS)/cell_count.txt \
 	    $(foreach stage,$(CELL_STAGES),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt) > /dev/null
-	grep '^FAIL database and netlist differ' $(REPORTS_DIR)/refuses/cells/cell_count.txt
-	! $(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/final.v \
-	    --out $(REPORTS_DIR)/refuses/cells/cell_limit.txt --max hold=10 \
+	grep '^FAIL database and netlist differ' $(REFUSE_CELLS)/cell_count.txt
+	! $(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(FLOW_DIR)/final.v --spares $(FLOW_DIR)/spares.txt \
+	    --out $(REFUSE_CELLS)/cell_limit.txt --max hold=10 \
 	    $(foreach stage,$(CELL_STAGES),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt) > /dev/null
-	grep '^FAIL hold: .* over the limit of 10' $(REPORTS_DIR)/refuses/cells/cell_limit.txt
+	grep '^FAIL hold: .* over the limit of 10' $(REFUSE_CELLS)/cell_limit.txt
+	grep -v '^$(SPARE_GONE) ' $(REPORTS_DIR)/cells/final.txt > $(REFUSE_CELLS)/final_gone.txt
+	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    cut = re.sub(r'^[ \t]*\w+[ \t]+' + sys.argv[3] + r'[ \t]*[(].*?[)];\n', '', text, count=1, flags=re.M | re.S); \
+	    assert cut != text; open(sys.argv[2], 'w').write(cut)" $(FLOW_DIR)/final.v $(REFUSE_CELLS)/gone.v $(SPARE_GONE)
+	! $(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(REFUSE_CELLS)/gone.v --spares $(FLOW_DIR)/spares.txt \
+	    --out $(REFUSE_CELLS)/spare_gone.txt $(EARLIER_LISTS) final=$(REFUSE_CELLS)/final_gone.txt > /dev/null
+	grep '^FAIL spares: 1 of [0-9]* spare cells .* missing from the final database .*$(SPARE_GONE)' $(REFUSE_CELLS)/spare_gone.txt
+	$(PYTHON) -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    cut = re.sub(r'(' + sys.argv[3] + r'[ \t]*[(])[.]A[(]\w+[)]', r'\1', text, count=1); \
+	    assert cut != text; open(sys.argv[2], 'w').write(cut)" $(FLOW_DIR)/final.v $(REFUSE_CELLS)/floating.v $(SPARE_FLOATING)
+	! $(PYTHON) flow/count_cells.py --synth $(FLOW_DIR)/synth.v --netlist $(REFUSE_CELLS)/floating.v --spares $(FLOW_DIR)/spares.txt \
+	    --out $(REFUSE_CELLS)/spare_floating.txt $(foreach stage,$(CELL_STAGES),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt) > /dev/null
+	grep '^FAIL spares: 1 spare cells with an input on no net .*$(SPARE_FLOATING)' $(REFUSE_CELLS)/spare_floating.txt
+	rm $(REFUSE_CELLS)/gone.v $(REFUSE_CELLS)/floating.v
 
 # REPAIR BUFFERS AND HOLD DRIFT
 # The repair buffers of the final netlist by the stage that made them and what they serve, from the
