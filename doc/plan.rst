@@ -611,6 +611,139 @@ must come from the stitch stage and reach the final database, and the scan-enabl
 must be 0. From the port to the latest SE pin the tree takes up to seven cells and about
 410 ps at SS, which leaves about 380 ps of setup slack at the SE pins.
 
+Spare cells
+-----------
+
+Release 1.3 is a base layout for metal-only fixes. It has release 1.2's RTL, constraints and
+flow, and one more stage (``flow/spares.tcl``) between the stitch and detailed placement
+places clusters of spare cells over the placed logic. A later fix can then be made by
+changing wires alone.
+
+Cluster
+~~~~~~~
+
+The mix follows the histogram of release 1.2's synthesized netlist (66,011 cells). Every
+spare is RVT, the netlist's dominant Vt (68,325 RVT, 4,870 LVT and 6,304 SLVT cells in the
+final netlist of 1.2).
+
+============ ===== ======== ========================================================================
+Cell         Count Width    Reason
+============ ===== ======== ========================================================================
+``INVx1``    2     0.162 um the most used logic cell (9,808)
+``NAND2x1``  2     0.324 um universal gate (511)
+``NOR2x1``   2     0.324 um universal gate (329); a NOR2 of two ``QN`` outputs is the AND of the
+                            true values, which the QN-only scan flops need
+``AO21x1``   1     0.324 um and-or (1,339); with B left on the tie it serves as an AND2
+``AO32x1``   1     0.432 um the most used and-or (6,392)
+``OA21x2``   1     0.378 um the general two-level or-and, for the OA332 (2,184) and OA222 (1,964)
+                            kinds; with one input on the tie-high cell it serves as an OR2
+``XOR2x2``   1     0.594 um parity and compare (2,420)
+``BUFx4``    1     0.378 um a drive fix
+``SDFHx1``   1     1.350 um the design's scan flop (21,598 ``DFFHQNx1`` swapped to it)
+``TIELOx1``  1     0.162 um drives every spare input of the cluster
+``TIEHIx1``  1     0.162 um a logic 1 for a fix, its output left open
+============ ===== ======== ========================================================================
+
+A cluster has 14 cells, 5.400 um wide in one row, and takes 1.458 um2. Its cells abut in the
+order of the table, starting with the tie-low cell, and are fixed.
+
+Every spare cell is named ``spare_<cluster>_<type>_<n>`` (for example ``spare_017_nor2_1``),
+and the tie-low output drives the net ``spare_<cluster>_tie0``. Every spare input is on its own
+cluster's tie-low net, never on a rail, so that a fix can take one input off the tie by a wire
+change. Spare outputs and the tie-high output are open. The combinational spares, the ties and
+the tie nets are set dont_touch in the spare stage. The spare flops are set dont_touch in the tree
+stage once the tree is built, because the tree builder stops at a dont_touch flop.
+
+The spare flop has ``CLK``, ``D``, ``SI`` and ``SE`` on the tie-low net. It is never clocked and
+never toggles, and it is on no chain, so an unused spare adds no clock load, no power and no
+scan cell. A fix that uses it moves ``CLK`` to a clock leaf and ``SI`` and ``SE`` onto a chain.
+
+Grid and pitch
+~~~~~~~~~~~~~~
+
+The layout must meet two rules:
+
+- **Distance**: every functional cell lies within 30 um of a cell of a complete cluster,
+  measured centre to centre in Manhattan distance. Taps, fill and decap are not functional.
+- **Area**: the spare cells take 1% to 2% of the base's cell area (taps, fill and decap not
+  counted), and the base stays under the 14,800 um2 limit with them.
+
+The base's logic is that of 1.2, 14,446.5 um2 once routed. With N clusters of a = 1.458 um2, a
+share f of the base needs N = f / (1 - f) x 14,446.5 / a, which is 100 clusters at 1%, 202 at 2%,
+and 130.5 at 1.3%, the middle of the band that we aim for. The placed logic fills rows of
+49,390 um2, so N clusters on a square grid over them have a pitch of sqrt(49,390 / N): 22.2 um at
+1%, 15.6 um at 2%, and 19.45 um at 1.3%. The grid over the core takes 21 columns and 10 rows of
+19.15 x 20.09 um.
+
+The distance rule bounds the pitch from above only. A cell at the corner of a square lies half a
+pitch in x and in y from the middle of the square's rows, about 19.6 um, less the 2.7 um of half a
+cluster when it lies level with the cluster. A pitch of about 28 um would meet 30 um with the
+clusters placed on their targets, which gives 63 clusters and 0.6%, so the area rule sets the
+pitch.
+
+A square gets a cluster when it holds logic and rows. The cluster goes to the middle of the
+square's rows, at the nearest free place in a row that leaves the taps, blockages and other
+clusters clear (rows already stop at the macro halos). The stage found 118 such squares. Repair,
+the tree and hold repair later add cells where global placement had none, and in the first build
+a repair buffer in the northeast corner landed 106 um from every cluster. A square with rows and
+no logic therefore also gets a cluster when a corner of its rows lies farther than 30 um from every
+cluster, which adds 16. The stage writes every spare it placed to ``build/flow/spares.txt``.
+
+Checks
+~~~~~~
+
+An unused spare flop is one whose ``CLK``, ``D``, ``SI`` and ``SE`` are all on its cluster's tie
+net. A spare flop with any of them elsewhere is in use and counts as an ordinary flop.
+
+================== ===================================================== ======================================
+Check              Unused spare                                          Spare in use
+================== ===================================================== ======================================
+clock check        not a sink, listed as held (``CLK`` on the tie)       a sink of the tree like any flop
+layout check, scan not a scan cell: off the coverage, leaf and enable    a scan flop, which must be on a chain
+                   rules, and must be on no chain                        and obey the leaf rule
+layout, spares     complete clusters, 30 um distance, 1% to 2% of area   the same rules
+cell accounting    class ``spare cells``; every listed spare must reach  class ``spares in use``, counted in the
+                   the final database, and no spare input may float      routed cells
+strict report      its clock pin may be listed unclocked                 any warning fails as before
+reset run          not in the synthesized netlist that it simulates      not in it either
+equivalence        no output, so nothing to compare                      compared as logic
+test pin list      named as a spare, not shifted                         in the chain file
+hand-off check     not a scan flop, must be named as a spare             must be on a chain
+bank-mux patterns  not a chain flop                                      a chain flop
+================== ===================================================== ======================================
+
+The refusals:
+
+- ``make check-spares-refuses``: a copy of the layout without the cluster nearest to the cell
+  farthest from every cluster fails ``spares/distance``, and a copy whose spare flop has lost its
+  ``CLK`` fails ``scan/coverage``.
+- ``make clock-check-refuses``: ``CLOCK_UNTIE_SPARE`` takes a spare flop's ``CLK`` off its tie in
+  the session, and the check fails on coverage.
+- ``make cell-count-refuses``: a spare gone from a copy of the final list and netlist, and a
+  spare input taken off its tie in another copy, each fail.
+- ``make test-pins-refuses``: a netlist without spare flops fails.
+
+Release 1.3 base
+~~~~~~~~~~~~~~~~
+
+From ``make route`` and the project's checks in a build seeded with 1.2's stages up to the
+stitch (run 013). The sign-off figures come from ``signoff run signoff/bigfork_ilf.toml --only
+slack,electrical -j 4 --out build/signoff/quick`` on that layout, not from a whole sign-off run.
+
+========================== ================= =================
+Figure                     1.2               1.3 base
+========================== ================= =================
+clusters, spare cells      none              134, 1,876
+spare area                 none              195.4 um2, 1.34%
+worst distance to a spare  none              27.1 um
+routed cells               79,499            81,078
+cell area                  14,446.5 um2      14,615.6 um2
+worst setup, flow          +85.7 ps          +50.2 ps
+worst hold, flow           +9.6 ps           +8.3 ps
+setup, hold at sign-off    +89.2, +7.6 ps    +54.8, +7.4 ps
+router violations          0                 0
+========================== ================= =================
+
 Timing budgets
 --------------
 

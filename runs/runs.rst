@@ -22,6 +22,7 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 010  5cd6c68 ECO on routed design  func/bist +23.6   0       +16.4 FF 0 [#]_   0     81,947        -
 011  9c5b044 ECO on routed design  func/bist +85.7   0       +9.4 FF  0 [#]_   0     79,492        14,446
 1.2  6268ec6 ECO on routed design  func/bist +85.7   0       +9.6 FF  0 [#]_   0     79,499        14,446
+013  69146fa ECO on routed design  func/bist +50.2   0       +8.3 FF  0 [#]_   0     81,078        14,616
 ==== ======= ===================== ========= ======= ======= ======== ======== ===== ============= ===========
 
 .. [#] 429 gcell edges over a 25% reserve, all with free tracks.
@@ -45,6 +46,8 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
    with free tracks. Hold is the flow's final report in the modes' constraints.
 .. [#] The release run of 1.2 (signoff_008), from an empty build folder: run 011's layout
    with the ECO's slew margin, byte for byte that of sign-off run 007.
+.. [#] The 1.3 base with 134 spare clusters, in a build seeded with 1.2's databases up to the
+   stitch: 2,133 gcell edges over the reserve after repair, all with free tracks.
 
 - 001_first_synthesis.rst: the first full synthesis and placement, and the synthesis
   settings that closed placed timing (runs 001 and 002).
@@ -72,3 +75,5 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 - 012_repair_buffers.rst: the repair buffers of 1.1 and 1.2 by stage and cause.
 - signoff_007.rst: the whole run of 1.2 with its figures recorded: SIGNOFF PASS.
 - signoff_008.rst: the release run of 1.2: SIGNOFF PASS.
+- 013_spare_cells.rst: release 1.3, spare clusters in the base layout and how each check
+  treats an unused and a used spare.
