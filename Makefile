@@ -257,6 +257,29 @@ $(ECO_BUILD)/synth/synth.v: $(STAMPS)/eco_synth.sha
 	    $(ECO_RTL) > $(LOGS)/eco_synth.log 2>&1
 eco-synth: $(ECO_BUILD)/synth/synth.v
 
+# RELEASE 1.3 ECO: BENCH
+# The ECO's runs play in the patched copy. Each of them must also fail in a copy that has every
+# patch but the RTL's, so the target refuses when any run passes there.
+ECO_UNPATCHED_SRC := $(ECO_BUILD)/src_without_rtl
+.PHONY: eco-bench eco-bench-main eco-bench-refuses
+
+eco-bench: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && bash tools/run_bench.sh --runs eco
+
+eco-bench-main: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && bash tools/run_bench.sh
+	@grep -h '^FIGURE' $(ECO_SRC)/build/tb/logs/verilator/test=workload.log $(ECO_SRC)/build/tb/logs/verilator/test=bist.log
+
+eco-bench-refuses: $(STAMPS)/eco_src.sha
+	rm -rf $(ECO_UNPATCHED_SRC)
+	mkdir -p $(ECO_UNPATCHED_SRC)/tools
+	cp -r rtl model tb tests design.json $(ECO_UNPATCHED_SRC)/
+	cp tools/run_bench.sh $(ECO_UNPATCHED_SRC)/tools/
+	for patch in $(filter-out eco/rtl.patch,$(ECO_PATCHES)); do patch -p1 -s -d $(ECO_UNPATCHED_SRC) < $$patch || exit 1; done
+	-cd $(ECO_UNPATCHED_SRC) && bash tools/run_bench.sh --runs eco > run_eco.txt
+	cat $(ECO_UNPATCHED_SRC)/run_eco.txt
+	grep -q '^0 passed, [1-9][0-9]* failed' $(ECO_UNPATCHED_SRC)/run_eco.txt
+
 # RELEASE 1.3 ECO: THE CHANGE ON THE BASE'S SPARE CELLS
 # The edit connects spare cells of the base's final database and destroys the wires of every net
 # that gains or loses a pin. The routing stages after it come from tools/eco.mk. The ECO routes on
