@@ -223,11 +223,6 @@ gate-duty: $(FLOW_DIR)/final.v
 ci:
 	bash scripts/ci.sh
 
-# Further tools/*.mk files add their targets to ALL_TARGETS.
-ALL_TARGETS := place picture check-floorplan
--include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
-all: $(ALL_TARGETS)
-
 # RELEASE 1.3 ECO: SOURCES AND SYNTHESIS
 # The ECO's RTL, model, bench and case changes are patches in eco/, applied to a copy of the base
 # files in the ECO's build folder. The patched RTL is synthesized there with the base's script.
@@ -295,3 +290,8 @@ $(ECO_DIR)/1_edit.odb $(ECO_DIR)/1_edit.def $(ECO_DIR)/touched_nets.txt &: $(STA
 	    $(PNR_RUN) -log $(LOGS)/eco1_edit.log flow/eco1_edit.tcl > /dev/null
 	@tail -2 $(ECO_DIR)/edits.txt
 eco-edit: $(ECO_DIR)/1_edit.odb
+
+# Further tools/*.mk files add their targets to ALL_TARGETS.
+ALL_TARGETS := place picture check-floorplan
+-include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
+all: $(ALL_TARGETS)
