@@ -80,9 +80,11 @@ equiv-final-refuses: $(FLOW_DIR)/final.v $(FLOW_DIR)/5_scan_stitch.v
 	    --differs-at reg_ack
 
 # THE ECO'S FINAL NETLIST
-# The ECO's final netlist against the patched RTL's synthesized netlist, register by register. The
-# spare flops that the change uses are named, in the copy, as synthesis named the registers they
-# implement. The refusal gives the two new registers each other's names.
+# The ECO's final netlist against the patched RTL's synthesized netlist. The two syntheses merged a
+# few equal registers differently (six luma_slot bits that the base's synthesis joined), so registers
+# are free and the netlists must agree after a few ticks. The search pairs registers by name, so the
+# spare flops that the change uses are named in the copy as synthesis named the registers they
+# implement. The refusal turns the NOR that adds ID bit 1 and PIC_CFG bit 1 to read bit 1 into a NAND.
 ECO_EQUIV_DIR = $(ECO_BUILD)/equiv
 define equiv_eco_prepare
 	@rm -rf $(ECO_EQUIV_DIR)/$(1)
@@ -90,20 +92,17 @@ define equiv_eco_prepare
 	@$(PYTHON) tools/netlist_copy.py $(ECO_BUILD)/synth/synth.v $(ECO_EQUIV_DIR)/$(1)/in/gold.v --top $(EQUIV_TOP) \
 	    --drop-port scan_out
 	@$(PYTHON) tools/netlist_copy.py $(ECO_DIR)/final.v $(ECO_EQUIV_DIR)/$(1)/in/net.v --top $(EQUIV_TOP) \
-	    --drop-port scan_out --rename $(2)
+	    --drop-port scan_out --rename $(ECO_DIR)/registers.txt $(2)
 	@touch $(ECO_EQUIV_DIR)/$(1)/in/ref.v.boxes
-	@$(PYTHON) tools/equiv.py write $(ECO_EQUIV_DIR)/$(1) --paired --top $(EQUIV_TOP) --lib $(FLOW_LIBS) --clock clk \
+	@$(PYTHON) tools/equiv.py write $(ECO_EQUIV_DIR)/$(1) --settled --top $(EQUIV_TOP) --lib $(FLOW_LIBS) --clock clk \
 	    --constant scan_en=0 --constant test_mode=0 --threads $(THREADS) --budget $(EQUIV_BUDGET)
 endef
 
 .PHONY: equiv-eco equiv-eco-refuses
 equiv-eco: $(ECO_DIR)/final.v $(ECO_BUILD)/synth/synth.v
-	$(call equiv_eco_prepare,final,$(ECO_DIR)/registers.txt)
+	$(call equiv_eco_prepare,final,)
 	@$(PYTHON) tools/equiv.py run $(ECO_EQUIV_DIR)/final --name $@ --eqcheck $(EQCHECK)
 
 equiv-eco-refuses: $(ECO_DIR)/final.v $(ECO_BUILD)/synth/synth.v
-	@mkdir -p $(ECO_EQUIV_DIR)
-	awk 'NR == 1 { first = $$2 } NR == 2 { print $$1, first; print previous, $$2 } { previous = $$1 }' \
-	    $(ECO_DIR)/registers.txt > $(ECO_EQUIV_DIR)/swapped_registers.txt
-	$(call equiv_eco_prepare,refuses,$(ECO_EQUIV_DIR)/swapped_registers.txt)
+	$(call equiv_eco_prepare,refuses,--change-driver eco1_read1_added)
 	@$(PYTHON) tools/equiv.py run $(ECO_EQUIV_DIR)/refuses --name $@ --eqcheck $(EQCHECK) --expect-difference

@@ -27,7 +27,12 @@ def quoted(items):
 def write_job(args):
     constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.constant))
     open_values = []
-    if args.paired:
+    if args.settled:
+        # Netlists of two syntheses, whose registers were merged differently: registers are free and
+        # the designs must agree once a few ticks have passed.
+        golden = "in/gold.v"
+        claim = ["mode: settled", "golden_x: free"]
+    elif args.paired:
         # Two netlists of one flow, register by register. The router's copies of a clock gate share
         # its enable and test pins, and cloned_gates lets a paired register sit behind such a copy.
         golden = "in/gold.v"
@@ -115,6 +120,7 @@ def main():
     write.add_argument("--threads", type=int, default=8)
     write.add_argument("--budget", type=int, required=True, help="wall seconds")
     write.add_argument("--paired", action="store_true", help="in/gold.v is a netlist of the same flow")
+    write.add_argument("--settled", action="store_true", help="in/gold.v is a netlist of another synthesis")
 
     run = commands.add_parser("run")
     run.add_argument("folder")

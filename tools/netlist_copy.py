@@ -7,7 +7,8 @@ INSTANCE = re.compile(r"^([ \t]*)([A-Za-z_]\w*)([ \t]+)(\\\S+[ \t]|[A-Za-z_]\w*)
 SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
 
 # Cells whose twin has the same pins and another function.
-TWINS = {"AND2x2": "OR2x2", "OR2x2": "AND2x2", "XOR2x2": "XNOR2x2", "XNOR2x2": "XOR2x2"}
+TWINS = {"AND2x2": "OR2x2", "OR2x2": "AND2x2", "XOR2x2": "XNOR2x2", "XNOR2x2": "XOR2x2", "NOR2x1": "NAND2x1",
+         "NAND2x1": "NOR2x1"}
 for size in ("x1", "x2", "x3", "x4", "x5", "x6", "x8", "x11", "x13"):
     TWINS[f"INV{size}"] = "BUFx2"
 

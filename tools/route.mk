@@ -11,7 +11,7 @@ GDS_RUN = $(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(1) -rd gds=$(2)
 HANDOFF_RUN = /usr/bin/time -f "$(1) %e s" -o $(LOGS)/handoff_$(1).time env HANDOFF_DIR=$(HANDOFF_DIR) \
     HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) $(PNR_RUN) -log $(LOGS)/handoff_$(1).log flow/handoff.tcl > /dev/null
 
-.PHONY: cts global-route detail-route finish eco gds route handoff handoff-refuses test-pins-refuses clock-check \
+.PHONY: cts global-route detail-route finish eco gds route handoff-views handoff-views-refuses test-pins-refuses clock-check \
     clock-check-refuses check-vt
 
 # CLOCK TREE
@@ -72,6 +72,8 @@ $(HANDOFF_VIEWS): $(HANDOFF_DIR)/bigfork_ilf_%.lib: $(FLOW_DIR)/final.odb flow/h
 	@mkdir -p $(HANDOFF_DIR) $(LOGS)
 	$(call HANDOFF_RUN,$*,$(lastword $(subst _, ,$*)),$(firstword $(subst _, ,$*)))
 
+BANKMUX_CASES ?= tests/cases/scan_bankmux
+
 # The GDS, and the scan chains in shift order from scan_in to scan_out, for the test team.
 $(HANDOFF_DIR)/bigfork_ilf.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
@@ -85,7 +87,7 @@ $(HANDOFF_DIR)/bigfork_ilf_scan_chains.txt: $(FLOW_DIR)/final.odb
 HANDOFF_PINS := $(HANDOFF_DIR)/bigfork_ilf_test_pins.txt $(HANDOFF_DIR)/bigfork_ilf_bist_pins.txt
 $(HANDOFF_PINS) &: scripts/test_pins.py $(wildcard rtl/*.sv) doc/interface.rst $(MODES:%=constraints/%.sdc) $(FLOW_DIR)/final.v
 	@mkdir -p $(HANDOFF_DIR)
-	$(PYTHON) scripts/test_pins.py . $(HANDOFF_PINS) --netlist $(FLOW_DIR)/final.v
+	$(PYTHON) scripts/test_pins.py . $(HANDOFF_PINS) --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.txt
 
 # The list must refuse constraints that hold scan_en in shift (a copy of them gets the case analysis
 # back) and a netlist without spare flops (the synthesized one).
@@ -102,14 +104,14 @@ test-pins-refuses: scripts/test_pins.py $(MODES:%=constraints/%.sdc) $(FLOW_DIR)
 	grep 'has no spare flops' $(HANDOFF_DIR)_pins/spares.txt
 
 # The bank-mux scan patterns, as committed.
-$(HANDOFF_DIR)/bigfork_ilf_scan_patterns/patterns.txt: $(wildcard tests/cases/scan_bankmux/*)
+$(HANDOFF_DIR)/bigfork_ilf_scan_patterns/patterns.txt: $(wildcard $(BANKMUX_CASES)/*)
 	@rm -rf $(HANDOFF_DIR)/bigfork_ilf_scan_patterns
 	@mkdir -p $(HANDOFF_DIR)
-	cp -r tests/cases/scan_bankmux $(HANDOFF_DIR)/bigfork_ilf_scan_patterns
+	cp -r $(BANKMUX_CASES) $(HANDOFF_DIR)/bigfork_ilf_scan_patterns
 
 HANDOFF_FILES := $(HANDOFF_SESSION) $(HANDOFF_VIEWS) $(HANDOFF_PINS) \
     $(addprefix $(HANDOFF_DIR)/bigfork_ilf,.gds _scan_chains.txt _scan_patterns/patterns.txt)
-handoff: $(HANDOFF_FILES)
+handoff-views: $(HANDOFF_FILES)
 	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --proven $(FLOW_DIR)/final.v
 	@cat $(LOGS)/handoff_views.time $(patsubst $(HANDOFF_DIR)/bigfork_ilf_%.lib,$(LOGS)/handoff_%.time,$(HANDOFF_VIEWS))
 	@ls -l $(HANDOFF_DIR)
@@ -119,7 +121,7 @@ handoff: $(HANDOFF_FILES)
 # document whose BIST_FAIL table differs from the RTL. Each case works on a copy of the hand-off
 # folder whose other files are links.
 HANDOFF_COPY = rm -rf $(1); mkdir -p $(1); ln -s $(abspath $(HANDOFF_DIR))/* $(1)/
-handoff-refuses: $(HANDOFF_FILES)
+handoff-views-refuses: $(HANDOFF_FILES)
 	$(call HANDOFF_COPY,$(HANDOFF_DIR)_cut)
 	rm $(HANDOFF_DIR)_cut/bigfork_ilf.lef
 	$(PYTHON) -c "import re,sys; t=open(sys.argv[1]).read(); open(sys.argv[2],'w').write(re.sub(r'  PIN fsw_valid\n.*?  END fsw_valid\n', '', t, flags=re.S))" \
@@ -169,4 +171,4 @@ clock-check-refuses: $(CLOCK_DB)
 check-vt: $(FLOW_DIR)/final.v
 	$(PYTHON) scripts/check_vt.py $<
 
-ALL_TARGETS += route handoff check-vt
+ALL_TARGETS += route check-vt
