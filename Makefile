@@ -183,8 +183,8 @@ bist-fault:
 function:
 	$(SIGNOFF) run signoff/bigfork_ilf.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
-# The whole sign-off: the layout to GDS, the project's own checks (the final netlist's equivalence
-# with the RTL among them), then the sign-off command.
+# The whole sign-off: the base's layout to GDS, the project's own checks (the final netlist's
+# equivalence with the RTL among them) and the sign-off command, then the same for the ECO.
 # Every check runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the
 # run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -203,6 +203,7 @@ signoff: route
 	for check in power-classes gate-duty repair-causes hold-drift; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # POWER BY CLASS AND GATE DUTY
@@ -228,7 +229,8 @@ ci:
 # files in the ECO's build folder. The patched RTL is synthesized there with the base's script.
 ECO_BUILD := build/eco1
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(filter $(wildcard eco/*.patch),eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch)
+ECO_PATCHES := $(filter $(wildcard eco/*.patch),eco/rtl.patch eco/model.patch eco/cases.patch eco/tb.patch \
+    eco/scan_bankmux.patch)
 ECO_BASE_FILES := $(RTL_FILES) $(wildcard model/*.py model/*.mk) tb/bench.f tb/bigfork_ilf_tb.sv \
     $(wildcard tb/models/*.sv tb/cells/*.sv) tools/run_bench.sh design.json
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -291,7 +293,108 @@ $(ECO_DIR)/1_edit.odb $(ECO_DIR)/1_edit.def $(ECO_DIR)/touched_nets.txt &: $(STA
 	@tail -2 $(ECO_DIR)/edits.txt
 eco-edit: $(ECO_DIR)/1_edit.odb
 
+# RELEASE 1.3 ECO: CHECKS ON THE ECO'S LAYOUT
+# The base's checks run on the ECO's files through a second make whose flow folder is the ECO's. The
+# files that the base's stages would make there are taken as they are (make -o), so that the second
+# make never starts a stage of the flow. The base's floorplan record and spare list go with them.
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_FIXED := $(addprefix -o $(ECO_DIR)/,final.v final.odb final.def final.gds 7_cts.odb 11_eco.odb synth.v)
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" REPORTS_DIR=$(ECO_REPORTS) \
+    SCAN_DIR=$(ECO_BUILD)/scan BANKMUX_DIR=$(ECO_BUILD)/scan_bankmux BANKMUX_CASES=$(ECO_SRC)/tests/cases/scan_bankmux \
+    XCHECK_DIR=$(ECO_BUILD)/xcheck HANDOFF_DIR=$(ECO_BUILD)/handoff $(ECO_FIXED)
+ECO_RUNS := deblock_off deblock_cleared deblock_write deblock_reset deblock_bist deblock_regs
+.PHONY: eco-patterns-patch eco-design eco-inputs eco-clock-check eco-check-layout eco-check-layout-refuses eco-scan-shift eco-scan-patterns \
+    eco-scan-bankmux eco-xcheck eco-cell-count signoff-eco
+
+$(ECO_BUILD)/design.json: scripts/eco_design.py design.json $(ECO_SRC)/applied
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $@ $(addprefix --run +test=,$(ECO_RUNS))
+eco-design: $(ECO_BUILD)/design.json
+
+$(ECO_DIR)/synth.v: $(ECO_BUILD)/synth/synth.v
+	cp $< $@
+$(ECO_DIR)/floorplan.json $(ECO_DIR)/spares.txt: $(ECO_DIR)/%: $(ECO_BASE)/%
+	cp $< $@
+eco-inputs: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v $(ECO_DIR)/floorplan.json $(ECO_DIR)/spares.txt $(ECO_BUILD)/design.json
+
+eco-clock-check: eco-inputs
+	@$(ECO_MAKE) clock-check CLOCK_DB=$(ECO_DIR)/final.odb
+
+eco-check-layout: eco-inputs
+	@mkdir -p $(ECO_REPORTS)
+	@$(ECO_MAKE) check-layout
+
+# A spare that the change uses must be on a chain: the first new flop loses its scan input in a copy.
+eco-check-layout-refuses: eco-inputs
+	@mkdir -p $(ECO_REPORTS)/refused
+	flop=$$(awk 'NR == 1 { print $$1 }' $(ECO_DIR)/registers.txt); \
+	sed -E "s/\( $$flop SI \) ?//" $(ECO_DIR)/final.def > $(ECO_REPORTS)/refused/off_chain.def; \
+	! cmp -s $(ECO_DIR)/final.def $(ECO_REPORTS)/refused/off_chain.def && \
+	! $(PYTHON) flow/check_floorplan.py $(ECO_REPORTS)/refused/off_chain.def $(ECO_DIR)/floorplan.json \
+	    > $(ECO_REPORTS)/refused/off_chain.txt && \
+	grep "^FAIL scan/coverage .*$$flop" $(ECO_REPORTS)/refused/off_chain.txt
+	rm $(ECO_REPORTS)/refused/off_chain.def
+
+eco-scan-shift: eco-inputs
+	@$(ECO_MAKE) scan-shift
+
+eco-scan-patterns: eco-inputs
+	@$(ECO_MAKE) scan-patterns
+
+eco-scan-bankmux: eco-inputs
+	@$(ECO_MAKE) scan-bankmux scan-bankmux-refuses
+
+eco-xcheck: eco-inputs
+	@$(ECO_MAKE) xcheck
+
+# The stages before the ECO are the base's, so the accounting reads the base's stage lists with the
+# ECO's final database last.
+eco-cell-count: eco-inputs
+	@mkdir -p $(ECO_REPORTS)/cells $(ECO_REPORTS)/logs
+	CELLS_DB=$(ECO_DIR)/final.odb CELLS_LIST=$(ECO_REPORTS)/cells/final.txt \
+	    $(PNR_RUN) -log $(ECO_REPORTS)/logs/cells_final.log flow/list_cells.tcl > /dev/null
+	$(PYTHON) flow/count_cells.py --synth $(ECO_BASE)/synth.v --netlist $(ECO_DIR)/final.v --spares $(ECO_BASE)/spares.txt \
+	    --out $(ECO_REPORTS)/cell_count.txt $(CELL_LIMITS) \
+	    $(foreach stage,$(filter-out final,$(CELL_STAGES)),$(stage)=$(REPORTS_DIR)/cells/$(stage).txt) \
+	    final=$(ECO_REPORTS)/cells/final.txt; status=$$?; cat $(ECO_REPORTS)/cell_count.txt; exit $$status
+
+# The bank-mux patterns for the ECO's chains are a case patch, generated here from the ECO's final
+# netlist and chain file and committed as eco/scan_bankmux.patch.
+eco-patterns-patch: eco-inputs
+	rm -rf $(ECO_BUILD)/patterns_patch
+	mkdir -p $(ECO_BUILD)/patterns_patch/a/tests/cases $(ECO_BUILD)/patterns_patch/b/tests/cases
+	cp -r tests/cases/scan_bankmux $(ECO_BUILD)/patterns_patch/a/tests/cases/
+	$(PYTHON) scripts/scan_patterns.py --chains $(ECO_DIR)/scan_chains.txt --netlist $(ECO_DIR)/final.v \
+	    --out $(ECO_BUILD)/patterns_patch/b/tests/cases/scan_bankmux > $(ECO_BUILD)/patterns_patch/patterns.log
+	cp tests/cases/scan_bankmux/README.rst $(ECO_BUILD)/patterns_patch/b/tests/cases/scan_bankmux/
+	cd $(ECO_BUILD)/patterns_patch && { diff -ruN a b; test $$? -le 1; } | sed -E 's/^(---|\+\+\+) ([^\t]*)\t.*/\1 \2/; /^diff -ruN/d' > patch
+	mv $(ECO_BUILD)/patterns_patch/patch eco/scan_bankmux.patch
+	@grep -c '^+++ ' eco/scan_bankmux.patch
+
+# RELEASE 1.3 ECO: SIGN-OFF
+# The ECO's layout from the base's final database, the project's checks on it, then the sign-off
+# command with the ECO's configuration. Every check runs, and the target fails if any failed.
+ECO_CHECKS := eco-check eco-check-refuses equiv-eco equiv-eco-refuses eco-clock-check eco-check-layout \
+    eco-check-layout-refuses eco-scan-shift eco-scan-patterns eco-scan-bankmux eco-xcheck eco-cell-count eco-bench \
+    eco-bench-main eco-bench-refuses
+signoff-eco: eco-inputs
+	@status=0; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(SIGNOFF) run signoff/bigfork_ilf_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+# RELEASE 1.3 HAND-OFF
+# Release 1.3 is the ECO's layout, so its views come from the ECO's database, with its chains, its
+# bank-mux patterns and a test pin list that gives the used spares' chain positions.
+.PHONY: handoff handoff-refuses
+handoff: eco-inputs
+	@$(ECO_MAKE) HANDOFF_DIR=$(HANDOFF_DIR) handoff-views
+
+handoff-refuses: eco-inputs
+	@$(ECO_MAKE) HANDOFF_DIR=$(HANDOFF_DIR) handoff-views-refuses
+
 # Further tools/*.mk files add their targets to ALL_TARGETS.
-ALL_TARGETS := place picture check-floorplan
+ALL_TARGETS := place picture check-floorplan handoff
 -include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
 all: $(ALL_TARGETS)

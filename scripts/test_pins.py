@@ -372,6 +372,25 @@ def main():
               "on their cluster's tie-low net: never clocked, on no chain and not in the chain file. A spare in use",
               f"{'':<12} is an ordinary scan flop of the chain file."]
     lines += [f"{'spare':<12} {name}" for name in held]
+    in_use = sorted(name for name, unused in spares.items() if not unused)
+    if in_use:
+        if "--chains" not in sys.argv:
+            fail(f"{len(in_use)} spare flops are in use and --chains names no chain file for their positions")
+            return 1
+        positions = {}
+        for line in Path(sys.argv[sys.argv.index("--chains") + 1]).read_text().splitlines():
+            words = line.split()
+            if words and words[0] == "chain":
+                for position, name in enumerate(words[3:]):
+                    positions[name.replace("\\", "")] = (int(words[1]), position, int(words[2]))
+        lines += ["", f"{'spares used':<12} {len(in_use)} spare flops that the ECO uses, by chain and position from "
+                  "scan_in (0 first)"]
+        for name in in_use:
+            if name not in positions:
+                fail(f"spare flop {name} is in use and on no chain of the chain file")
+                return 1
+            chain, position, length = positions[name]
+            lines.append(f"{'spare used':<12} {name:<20} chain {chain:<3} position {position} of {length}")
     test_out.write_text("\n".join(lines) + "\n")
 
     # BIST PINS
