@@ -370,10 +370,16 @@ eco-patterns-patch: eco-inputs
 	mv $(ECO_BUILD)/patterns_patch/patch eco/scan_bankmux.patch
 	@grep -c '^+++ ' eco/scan_bankmux.patch
 
+# Setup and hold through every net that the change made, by mode and corner.
+.PHONY: eco-paths
+eco-paths: $(ECO_DIR)/final.odb flow/eco1_paths.tcl
+	FLOW_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR) $(PNR_RUN) -log $(ECO_DIR)/logs/eco1_paths.log flow/eco1_paths.tcl > /dev/null
+	@cat $(ECO_REPORTS)/eco1_paths/new_paths.txt
+
 # RELEASE 1.3 ECO: SIGN-OFF
 # The ECO's layout from the base's final database, the project's checks on it, then the sign-off
 # command with the ECO's configuration. Every check runs, and the target fails if any failed.
-ECO_CHECKS := eco-check eco-check-refuses equiv-eco equiv-eco-refuses eco-clock-check eco-check-layout \
+ECO_CHECKS := eco-check eco-check-refuses eco-paths equiv-eco equiv-eco-refuses eco-clock-check eco-check-layout \
     eco-check-layout-refuses eco-scan-shift eco-scan-patterns eco-scan-bankmux eco-xcheck eco-cell-count eco-bench \
     eco-bench-main eco-bench-refuses
 signoff-eco: eco-inputs
