@@ -302,12 +302,11 @@ ECO_FIXED := $(addprefix -o $(ECO_DIR)/,final.v final.odb final.def final.gds 7_
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" REPORTS_DIR=$(ECO_REPORTS) \
     SCAN_DIR=$(ECO_BUILD)/scan BANKMUX_DIR=$(ECO_BUILD)/scan_bankmux BANKMUX_CASES=$(ECO_SRC)/tests/cases/scan_bankmux \
     XCHECK_DIR=$(ECO_BUILD)/xcheck HANDOFF_DIR=$(ECO_BUILD)/handoff $(ECO_FIXED)
-ECO_RUNS := deblock_off deblock_cleared deblock_write deblock_reset deblock_bist deblock_regs
 .PHONY: eco-patterns-patch eco-design eco-inputs eco-clock-check eco-check-layout eco-check-layout-refuses eco-scan-shift eco-scan-patterns \
     eco-scan-bankmux eco-xcheck eco-cell-count signoff-eco
 
 $(ECO_BUILD)/design.json: scripts/eco_design.py design.json $(ECO_SRC)/applied
-	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $@ $(addprefix --run +test=,$(ECO_RUNS))
+	$(PYTHON) scripts/eco_design.py design.json $(ECO_SRC) $@
 eco-design: $(ECO_BUILD)/design.json
 
 $(ECO_DIR)/synth.v: $(ECO_BUILD)/synth/synth.v

@@ -323,3 +323,40 @@ reviewer worked from Liberty tables, RC estimates and the 1.0 reports.
      - moderate
      - Goals set from the 1.0 power report and the measured duty, in the sign-off configuration
      - sign-off power check on the 1.1 final netlist, ``make power-classes`` and ``make gate-duty`` (signoff_005)
+
+Review of release 1.3
+---------------------
+
+The plan's release 1.3 section, spare cells in the base and the picture-level deblocking
+disable as a metal-only ECO, was reviewed on the same terms, with the project's specification
+as built for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - One copy flop of ``PIC_CFG[1]`` read where edges are graded fails: copied at the header, picture B's bit grades A's last units and its right flush step; copied at the core's start, tiny pictures give B the bit of C; taken from the staged register, a write acknowledged after B's header lands in B
+     - serious
+     - The bit clears the boundary flags of each record as it is taken on the side link, with the active copy loaded at the header take; every record of a picture follows its own header on the link
+     - The ECO bench's runs ``deblock_off`` (A, B, C back to back at 16x8 and at 32x24, where B's header is taken one cycle after A's last sample beat with 47 of A's 86 output beats still to leave), ``deblock_cleared`` (B equals B sent with every boundary flag cleared), ``deblock_write``, ``deblock_reset``, ``deblock_bist`` and ``deblock_regs``, against the patched model; ``make eco-bench-refuses``: all six fail on the base RTL
+   * - W2
+     - A new flop spliced into the nearest chain lands inside another leaf's run, so the chain enters that leaf twice and both new shift links cross leaves at a few ps of hold
+     - moderate
+     - Each new flop joins the chain that carries its own gated leaf, right after the last flop of that leaf's run
+     - ``make eco-check-layout`` on the ECO's layout: every chain enters each leaf once, 997 leaf crossings as in the base, longest hop 96.6 um; ``make eco-scan-shift`` passes through all twelve chains; hold through the new flops' outputs +33.0 ps at FF (``make eco-paths``); shift hold at FF in the ECO's sign-off
+   * - W3
+     - Tied-off spare flops count as clock sinks and scan cells, so the clock check's coverage and the layout check's scan coverage and leaf rule fail on the base
+     - moderate
+     - One name prefix for spares; the checks hold an unused spare to being tied and on no chain, and count a used spare as an ordinary cell
+     - ``make clock-check``, ``make check-layout`` and ``make cell-count`` on the base and the ECO (132 unused spare flops held, 2 in use on chains, 1,876 spares found, 21 in use); ``clock-check-refuses`` and ``check-spares-refuses`` fail on a spare flop with its clock untied, ``cell-count-refuses`` on a spare missing or left floating, ``eco-check-layout-refuses`` on a used spare taken off its chain
+   * - W4
+     - A dont_touch spare flop placed before the tree stage stops the tree builder (ODB-0370)
+     - moderate
+     - Spare flops are fixed in placement and set dont_touch only once the tree is built; combinational spares and ties are dont_touch from the start
+     - The base built from an empty build folder to GDS in the record run of release 1.3's base, with every spare of the spare stage found in the final database by the cell accounting

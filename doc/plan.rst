@@ -744,6 +744,110 @@ setup, hold at sign-off    +89.2, +7.6 ps    +54.8, +7.4 ps
 router violations          0                 0
 ========================== ================= =================
 
+ECO 1: DEBLOCK_OFF
+------------------
+
+Release 1.3 adds ``PIC_CFG[1]`` ``DEBLOCK_OFF`` (see the interface document, section
+Registers) to the base as a metal-only ECO. The base's RTL, constraints and scripts stay as
+they are. The RTL, model, bench and case changes are patches in ``eco/``, which make applies
+to a copy in ``build/eco1/src``, and the patched RTL is synthesized there with the base's
+script.
+
+Where the change goes in
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bit is applied to the records as they are taken on the side link: the boundary flags
+([11:4]) of a record are cleared on their way into the side buffer while the active copy of
+the bit is set. The active copy loads with the rest of ``PIC_CFG`` when a first-CTU header is
+taken, and every record of a picture follows its own header on the link, so each record meets
+the copy of its own picture, whatever is still in the pipeline (W1). Grading the edges with the
+bit instead would need it carried through the settings stages with the picture, about eleven
+flops and a select.
+
+Counted from the synthesized netlist of the patched RTL before the ECO was scripted:
+
+- two flops, ``u_regs.deblock_off_staged`` in the bank that a ``PIC_CFG`` write loads and
+  ``u_regs.deblock_off`` in the bank that a first-CTU header loads, each with a NOR2 of its
+  input and the reset, as their neighbours ``bit8_staged`` and ``bit8`` have;
+- an inverter and an AND3 for "record taken while the copy is set", and a NOR2 for each of the
+  eight flags, which feed the eight buffer entries of their bit;
+- in the read mux, ``hit[0]`` leaves the term of read bit 0 (ID 0x4246_4931 becomes
+  0x4246_4932) and joins read bit 1 together with ``hit[2]`` and the staged bit.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco1_edit.tcl`` maps these cones onto the base's spares, picking for each gate the
+nearest unused spare of its type to the cells it joins. The flags leave the port register at
+x = 12 to 43 um and reach their entries at x = 82 to 107 um through an inverter, whose output is
+the only true copy near the entries. A first mapping with NOR2 gates on the flops' ``QN`` put
+the eight gates far from their entries and drove 47 fF from one AND-OR, which missed setup by
+156.7 ps with a 759 ps slew. Each flag is therefore an AND of its true copy with ``keep`` next to
+its eight entries, and ``keep`` is made near the kind bits and the register port and crosses
+the block once, buffered at both ends.
+
+=========================== ================ ==============================================
+Function                    Spare            Cells
+=========================== ================ ==============================================
+staged bit, active copy     ``SDFHx1``       2, on the leaves of ``bit8_staged`` and ``bit8``
+their inputs with reset     ``NOR2x1``       2
+active copy, true value     ``INVx1``        1
+record kind 0               ``NOR2x1``       1 (of the true copies of bits 95 and 94)
+``keep``                    ``NAND2x1``      1
+``keep`` buffers            ``BUFx4``        2
+flag ANDs                   ``AO21x1``,      8 (3, 3 and 2), B or A2 left on the tie
+                            ``AO32x1``,
+                            ``OA21x2``
+read bit 1                  ``OA21x2``,      3
+                            ``NOR2x1``,
+                            ``AO21x1``
+constant 1                  ``INVx1``        1, its input on the tie
+=========================== ================ ==============================================
+
+That is 21 spares in 8 clusters. Read bit 0 takes no spare: the AND input that carried
+``hit[0]`` moves to the constant. The constant comes from a spare inverter on its tie, not from
+the tie-high cell, because sign-off's frozen check reads a cell with no connection as absent
+and would count the tie-high cell as added once it drives a net.
+
+New flops and chains
+~~~~~~~~~~~~~~~~~~~~
+
+Each new flop loads with one existing bank, so it takes that bank's gated leaf and needs no
+hold mux. It joins the chain that already carries its leaf, right after the last flop of that
+leaf's run, so both of its shift links stay inside the leaf and no leaf is entered twice (W2).
+Its ``SE`` goes to the nearest scan-enable leaf with room for one more pin.
+
+============================= ======================== ===== ================================================
+Flop                          Leaf                     Chain Position
+============================= ======================== ===== ================================================
+``spare_087_sdfh_1`` (staged) ``clock_leaf_194_45006`` 9     1,308 of 1,801, after ``u_regs.alpha_staged[4]``
+``spare_088_sdfh_1`` (active) ``clock_leaf_197_45009`` 8     1,402 of 1,801, after ``u_regs.cr_delta[0]``
+============================= ======================== ===== ================================================
+
+The twelve chains then hold 1,799 to 1,801 flops. The scan shift and the bank-mux patterns are
+redone on the ECO's netlist. The patterns are a case patch, ``eco/scan_bankmux.patch``, which
+``make eco-patterns-patch`` writes from the ECO's final netlist and chain file.
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The ECO connects 51 nets: 21 new ones, and 30 of the base. Of those 30, nine are flop outputs
+and read terms that gain a load, two clock leaves and two scan-enable leaves gain a flop, two
+reset nets gain a NOR2, eight true copies of the flags hand their eight entries to the new AND,
+and seven tie nets lose the inputs that the change takes. Only these nets are routed again. The
+route holds every other net's wires as fixed metal: the edited layout is written as DEF with
+every other net turned special, the router routes the 51 nets alone on M2 to M5 (clock stubs on
+M4 and M5), and their wiring is spliced into the edited database, so every other net, cell, fill
+cell and the grid stay as in the base. ``make eco-check`` compares the final DEF with the base's
+and fails on any other change.
+
+Sign-off's ``[frozen]`` table starts at the base's final DEF and keeps ports, placement, base
+layers, pins, pin order and outline. Its ``layers`` key holds the layers that must stay
+unchanged: M7 to M9 and V6 to V8. M1 to M5 and V1 to V4 take the new wiring, and M6 and V5 lose
+the old wires of touched nets that had them. The netlist, the logic and the clock tree are not
+kept, because the change connects spares and its two flops are new sinks of two leaves.
+
+
 Timing budgets
 --------------
 

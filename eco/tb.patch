@@ -1,4 +1,3 @@
-diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -86,10 +86,26 @@
@@ -14,7 +13,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +   * - ``+test=deblock_reset``
 +     - a 16-cycle reset in mid-picture with ``DEBLOCK_OFF`` set; ``PIC_CFG`` reads 0 after it, and the next picture, for which the bench writes no ``PIC_CFG``, must come out filtered; the picture after it sets the bit again
 +   * - ``+test=deblock_bist``
-+     - BIST with ``DEBLOCK_OFF`` at 0 and then at 1, each with the checks of a clean test above; prints ``FIGURE bist_cycles`` for both and fails when they differ; the bit is kept through the test; then B and A of case ``deblock_off`` at 80% ``fsw_ready``
++     - BIST with ``DEBLOCK_OFF`` at 0 and then at 1, each with the checks of a clean test above; prints the BIST cycle count for both and fails when they differ; the bit is kept through the test; then B and A of case ``deblock_off`` at 80% ``fsw_ready``
 +   * - ``+test=deblock_regs``
 +     - ``ID`` reads 0x4246_4932 and ignores a write, ``PIC_CFG`` resets to 0 and reads back bit 1 as written, alone and beside the other fields
  
@@ -88,7 +87,6 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +test=deblock_bist            0.09
 +test=deblock_regs            0.01
 +============================ ========
-diff -ruN a/tb/bigfork_ilf_tb.sv b/tb/bigfork_ilf_tb.sv
 --- a/tb/bigfork_ilf_tb.sv
 +++ b/tb/bigfork_ilf_tb.sv
 @@ -16,7 +16,7 @@
@@ -480,7 +478,7 @@ diff -ruN a/tb/bigfork_ilf_tb.sv b/tb/bigfork_ilf_tb.sv
 +      ready_after[i] = bist_ready_seen - bist_start_ack;
 +      reg_check(ADDR_PIC_CFG, i << DEBLOCK_OFF, '1, "PIC_CFG after BIST");
 +      reg_check(ADDR_STATUS, 32'h1 << BIST_DONE, 32'h0000_0317, "STATUS after BIST");
-+      $display("FIGURE bist_cycles %0d with DEBLOCK_OFF %0d, input ready %0d cycles after the start",
++      $display("BIST cycles %0d with DEBLOCK_OFF %0d, input ready %0d cycles after the start",
 +               cycles[i], i, ready_after[i]);
 +      if (bist_ready_seen < 0)
 +        error("input not ready after BIST");

@@ -34,6 +34,21 @@ model = ["tb/models/bist_fault_pkg.sv", "tb/models/sram_behavior.sv", "tb/models
 name = "fakeram7_128x64"
 model = ["tb/models/bist_fault_pkg.sv", "tb/models/sram_behavior.sv", "tb/models/fakeram7_128x64.sv"]
 
+# DEBLOCK_OFF RUNS
+# The patched bench's runs of the change. The design description holds the twelve runs of the base,
+# the most that a bench may have, so these six run as a second bench of the same top.
+[[extra_bench]]
+top = "bigfork_ilf_tb"
+files = ["build/eco1/src/tb/models/bist_fault_pkg.sv", "build/eco1/src/tb/bigfork_ilf_tb.sv"]
+plusargs = [
+    "+test=deblock_off +cases=build/eco1/src/tests/cases",
+    "+test=deblock_cleared +cases=build/eco1/src/tests/cases",
+    "+test=deblock_write +cases=build/eco1/src/tests/cases",
+    "+test=deblock_reset +cases=build/eco1/src/tests/cases",
+    "+test=deblock_bist +cases=build/eco1/src/tests/cases",
+    "+test=deblock_regs +cases=build/eco1/src/tests/cases",
+]
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
