@@ -31,6 +31,14 @@ function_pid=$!
 make --no-print-directory model > "$logs/model.log" 2>&1
 result model $?
 
+# ECO BENCH
+# The ECO's patches on a copy of the base, and the patched bench's DEBLOCK_OFF runs on the patched
+# RTL; each run must also fail on the base RTL.
+make --no-print-directory eco-bench > "$logs/eco_bench.log" 2>&1
+result eco_bench $?
+make --no-print-directory eco-bench-refuses > "$logs/eco_bench_refuses.log" 2>&1
+result eco_bench_refuses $?
+
 # FLOW
 make --no-print-directory ci-flow > "$logs/flow.log" 2>&1
 flow_status=$?
