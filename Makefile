@@ -277,6 +277,34 @@ eco-bench-refuses: $(STAMPS)/eco_src.sha
 	cat $(ECO_UNPATCHED_SRC)/run_eco.txt
 	grep -q '^0 passed, [1-9][0-9]* failed' $(ECO_UNPATCHED_SRC)/run_eco.txt
 
+# The same six runs on the ECO's netlists, synthesized and final, in the four-state simulator with the
+# kit's cell models and no delays. The base's final netlist must fail every one of them.
+ECO_RUNS := deblock_off deblock_cleared deblock_write deblock_reset deblock_bist deblock_regs
+ECO_GATE_DIR := $(ECO_BUILD)/bench_netlists
+ECO_GATE_BENCH = $(addprefix $(ECO_SRC)/tb/models/,bist_fault_pkg.sv sram_behavior.sv fakeram_256x128.sv fakeram_256x64.sv \
+    fakeram7_128x64.sv) $(ECO_SRC)/tb/bigfork_ilf_tb.sv
+define eco_gate_runs
+	@mkdir -p $(ECO_GATE_DIR)/$(1)
+	@$(PYTHON) tools/netlist_copy.py $(2) $(ECO_GATE_DIR)/$(1)/net.v --rvt-models > /dev/null
+	@failed=0; passed=0; \
+	for run in $(ECO_RUNS); do \
+	  $(POPPY) sim --threads $(THREADS) -nospecify --top bigfork_ilf_tb $(ECO_GATE_BENCH) $(ECO_GATE_DIR)/$(1)/net.v \
+	      $(CELL_MODELS) +test=$$run +cases=$(ECO_SRC)/tests/cases +period_ns=1.0 > $(ECO_GATE_DIR)/$(1)/$$run.log 2>&1; \
+	  status=$$?; last=$$(grep -v '^\s*$$' $(ECO_GATE_DIR)/$(1)/$$run.log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "  PASS $$run"; passed=$$((passed + 1)); \
+	  else echo "  FAIL $$run (exit $$status, $$last)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	if [ $(3) = pass ]; then [ $$failed -eq 0 ]; else [ $$passed -eq 0 ]; fi
+endef
+.PHONY: eco-bench-netlists eco-bench-netlists-refuses
+eco-bench-netlists: eco-inputs
+	$(call eco_gate_runs,synth,$(ECO_BUILD)/synth/synth.v,pass)
+	$(call eco_gate_runs,final,$(ECO_DIR)/final.v,pass)
+
+eco-bench-netlists-refuses: eco-inputs
+	$(call eco_gate_runs,base,$(ECO_BASE)/final.v,fail)
+
 # RELEASE 1.3 ECO: THE CHANGE ON THE BASE'S SPARE CELLS
 # The edit connects spare cells of the base's final database and destroys the wires of every net
 # that gains or loses a pin. The routing stages after it come from tools/eco.mk. The ECO routes on
@@ -380,7 +408,7 @@ eco-paths: $(ECO_DIR)/final.odb flow/eco1_paths.tcl
 # command with the ECO's configuration. Every check runs, and the target fails if any failed.
 ECO_CHECKS := eco-check eco-check-refuses eco-paths equiv-eco equiv-eco-refuses eco-clock-check eco-check-layout \
     eco-check-layout-refuses eco-scan-shift eco-scan-patterns eco-scan-bankmux eco-xcheck eco-cell-count eco-bench \
-    eco-bench-main eco-bench-refuses
+    eco-bench-main eco-bench-refuses eco-bench-netlists eco-bench-netlists-refuses
 signoff-eco: eco-inputs
 	@status=0; \
 	for check in $(ECO_CHECKS); do \
