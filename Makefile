@@ -417,6 +417,11 @@ signoff-eco: eco-inputs
 	$(SIGNOFF) run signoff/bigfork_ilf_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
+# The README's picture is the ECO's layout, release 1.3.
+.PHONY: eco-layout-picture
+eco-layout-picture: eco-inputs
+	@$(ECO_MAKE) layout-picture
+
 # RELEASE 1.3 HAND-OFF
 # Release 1.3 is the ECO's layout, so its views come from the ECO's database, with its chains, its
 # bank-mux patterns and a test pin list that gives the used spares' chain positions.
