@@ -77,3 +77,7 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 - signoff_008.rst: the release run of 1.2: SIGNOFF PASS.
 - 013_spare_cells.rst: release 1.3, spare clusters in the base layout and how each check
   treats an unused and a used spare.
+- 014_eco_deblock_off.rst: release 1.3's ECO, ``DEBLOCK_OFF`` on the base's spares: the
+  mapping, the held-wire route of the 51 nets, the frozen figures, timing and checks.
+- signoff_009.rst: the whole run of the 1.3 base with its figures recorded.
+- signoff_010.rst: the whole run of the ECO under its own configuration, recorded.

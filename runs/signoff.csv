@@ -2,18 +2,18 @@ name,figure,value
 bigfork_ilf,bench_bist_cycles,5139
 bigfork_ilf,bench_workload_cycles,96623
 bigfork_ilf,bench_workload_units,3840
-bigfork_ilf,cell_area_um2,14446.5
+bigfork_ilf,cell_area_um2,14615.6
 bigfork_ilf,core_area_um2,80792.3
 bigfork_ilf,cycles_per_unit,25.1622
 bigfork_ilf,die_area_um2,83416.3
 bigfork_ilf,excepted_endpoints,0
 bigfork_ilf,exceptions,6
-bigfork_ilf,hold_slack_ns,0.007622
-bigfork_ilf,logic_power_1_2_mw,20.3515
-bigfork_ilf,logic_power_mw,20.3515
+bigfork_ilf,hold_slack_ns,0.007391
+bigfork_ilf,logic_power_1_2_mw,20.1233
+bigfork_ilf,logic_power_mw,20.1233
 bigfork_ilf,period_ns,1
-bigfork_ilf,power_mw,118.677
-bigfork_ilf,setup_slack_ns,0.089231
+bigfork_ilf,power_mw,118.449
+bigfork_ilf,setup_slack_ns,0.054832
 bigfork_ilf,synth_cells,66011
-bigfork_ilf,timed_endpoints,161393
-bigfork_ilf,wire_length_um,1.40907e+06
+bigfork_ilf,timed_endpoints,161401
+bigfork_ilf,wire_length_um,1.41031e+06
