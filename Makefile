@@ -422,6 +422,13 @@ signoff-eco: eco-inputs
 eco-layout-picture: eco-inputs
 	@$(ECO_MAKE) layout-picture
 
+# doc/spares.png shows the spare clusters (blue) and the spares that the ECO uses (red), drawn
+# from the ECO's final DEF by scripts/spare_picture.py and committed.
+.PHONY: spare-picture
+spare-picture: eco-inputs
+	grep '^spares used' $(ECO_DIR)/edits.txt | cut -d: -f2 | tr ' ' '\n' | grep . > $(ECO_DIR)/spares_used.txt
+	$(PYTHON) scripts/spare_picture.py $(ECO_DIR)/final.def doc/spares.png --lef $(FLOW_LEFS) --used $(ECO_DIR)/spares_used.txt
+
 # RELEASE 1.3 HAND-OFF
 # Release 1.3 is the ECO's layout, so its views come from the ECO's database, with its chains, its
 # bank-mux patterns and a test pin list that gives the used spares' chain positions.
