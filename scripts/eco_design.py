@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the ECO's design description: the base's, with the patched copies of RTL, bench, model and cases."""
 import argparse
 import json
 import os

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Draws where the spare clusters lie in a layout, and which spares an ECO uses."""
 import argparse
 import re
 import sys
