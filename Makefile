@@ -236,13 +236,18 @@ ECO_BASE_FILES := $(RTL_FILES) $(wildcard model/*.py model/*.mk) tb/bench.f tb/b
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 .PHONY: eco-src eco-synth
 
+# $(1) is the copy's folder, $(2) the patches applied to it.
+define eco_copy
+	rm -rf $(1)
+	mkdir -p $(1)/tools
+	cp -r rtl model tb tests design.json $(1)/
+	cp tools/run_bench.sh $(1)/tools/
+	for patch in $(2); do patch -p1 -s -d $(1) < $$patch || exit 1; done
+endef
+
 $(eval $(call stamp,eco_src,$(ECO_PATCHES) $(ECO_BASE_FILES) $(shell find tests/cases -type f 2>/dev/null | sort)))
 $(ECO_SRC)/applied: $(STAMPS)/eco_src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tools
-	cp -r rtl model tb tests design.json $(ECO_SRC)/
-	cp tools/run_bench.sh $(ECO_SRC)/tools/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	$(call eco_copy,$(ECO_SRC),$(ECO_PATCHES))
 	touch $@
 $(ECO_RTL): $(ECO_SRC)/applied ;
 eco-src: $(ECO_SRC)/applied
@@ -268,11 +273,7 @@ eco-bench-main: $(ECO_SRC)/applied
 	@grep -h '^FIGURE' $(ECO_SRC)/build/tb/logs/verilator/test=workload.log $(ECO_SRC)/build/tb/logs/verilator/test=bist.log
 
 eco-bench-refuses: $(STAMPS)/eco_src.sha
-	rm -rf $(ECO_UNPATCHED_SRC)
-	mkdir -p $(ECO_UNPATCHED_SRC)/tools
-	cp -r rtl model tb tests design.json $(ECO_UNPATCHED_SRC)/
-	cp tools/run_bench.sh $(ECO_UNPATCHED_SRC)/tools/
-	for patch in $(filter-out eco/rtl.patch,$(ECO_PATCHES)); do patch -p1 -s -d $(ECO_UNPATCHED_SRC) < $$patch || exit 1; done
+	$(call eco_copy,$(ECO_UNPATCHED_SRC),$(filter-out eco/rtl.patch,$(ECO_PATCHES)))
 	-cd $(ECO_UNPATCHED_SRC) && bash tools/run_bench.sh --runs eco > run_eco.txt
 	cat $(ECO_UNPATCHED_SRC)/run_eco.txt
 	grep -q '^0 passed, [1-9][0-9]* failed' $(ECO_UNPATCHED_SRC)/run_eco.txt

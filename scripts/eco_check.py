@@ -93,8 +93,7 @@ def main():
         if after is None:
             failures.append(f"nets/removed {name}")
             continue
-        # A net with a driver alone, such as an old output whose loads moved, has nothing to route.
-        if name in touched and not after.routing and " ".join(after.header).count("(") > 1:
+        if name in touched and not after.routing and after.needs_wiring():
             failures.append(f"nets/unrouted {name}")
         if before is None:
             if name in touched:

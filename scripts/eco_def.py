@@ -12,6 +12,10 @@ class NetEntry:
     routing: list = field(default_factory=list)
     rule: str = ""
 
+    def needs_wiring(self):
+        """A net with a driver alone, such as an old output whose loads moved, has nothing to route."""
+        return " ".join(self.header).count("(") > 1
+
 
 def section_bounds(lines, name):
     """Index of a section's opening line and of its END line, or None."""

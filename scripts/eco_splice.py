@@ -52,8 +52,7 @@ def main():
         fail(f"the routed nets differ from the touched list: {' '.join(sorted(set(routed) ^ touched)[:10])}")
     known = via_names(edit) | lef_vias(args.lef)
     for entry in routed.values():
-        # A net left with its driver alone, such as an old output whose loads moved, needs no wire.
-        if not entry.routing and " ".join(entry.header).count("(") > 1:
+        if not entry.routing and entry.needs_wiring():
             fail(f"touched net {entry.name} has no wiring after routing")
         for text in entry.routing:
             for word in text.split():
