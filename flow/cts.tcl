@@ -397,7 +397,7 @@ clock_tree_synthesis -clk_nets [list $tree_root] -no_tree_balance \
 report_cts
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The spare flops are fixed only now that the tree stands, since the builder stops at a fixed flop.
+# The spare flops are set dont_touch only now that the tree stands, since the builder stops at a dont_touch flop.
 foreach inst [$block getInsts] {
     if {[string match spare_*_sdfh_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
