@@ -81,3 +81,6 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
   mapping, the held-wire route of the 51 nets, the frozen figures, timing and checks.
 - signoff_009.rst: the whole run of the 1.3 base with its figures recorded.
 - signoff_010.rst: the whole run of the ECO under its own configuration, recorded.
+- signoff_011.rst: the whole sign-off of both configurations in one call from an empty build,
+  recorded; the layouts and figures of runs 009 and 010 byte for byte, and the ECO's moves of
+  setup and hold traced.
