@@ -23,6 +23,7 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 011  9c5b044 ECO on routed design  func/bist +85.7   0       +9.4 FF  0 [#]_   0     79,492        14,446
 1.2  6268ec6 ECO on routed design  func/bist +85.7   0       +9.6 FF  0 [#]_   0     79,499        14,446
 013  69146fa ECO on routed design  func/bist +50.2   0       +8.3 FF  0 [#]_   0     81,078        14,616
+1.3  697e5ea metal-only ECO        func/bist +54.4   0       +6.8 FF  0 [#]_   0     81,078        14,616
 ==== ======= ===================== ========= ======= ======= ======== ======== ===== ============= ===========
 
 .. [#] 429 gcell edges over a 25% reserve, all with free tracks.
@@ -48,6 +49,9 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
    with the ECO's slew margin, byte for byte that of sign-off run 007.
 .. [#] The 1.3 base with 134 spare clusters, in a build seeded with 1.2's databases up to the
    stitch: 2,133 gcell edges over the reserve after repair, all with free tracks.
+.. [#] The release run of 1.3 (signoff_012), from an empty build folder: the base of run 013
+   and the ECO of run 014 byte for byte. Slack and hold are sign-off's, on the ECO's layout;
+   overflow is that of run 013's base, which the ECO routes on without a global route.
 
 - 001_first_synthesis.rst: the first full synthesis and placement, and the synthesis
   settings that closed placed timing (runs 001 and 002).
@@ -84,3 +88,4 @@ Run  Commit  Stage reached         Mode      WNS ps  TNS ps  Hold ps  Overflow D
 - signoff_011.rst: the whole sign-off of both configurations in one call from an empty build,
   recorded; the layouts and figures of runs 009 and 010 byte for byte, and the ECO's moves of
   setup and hold traced.
+- signoff_012.rst: the release run of 1.3: SIGNOFF PASS for the base and the ECO.
