@@ -350,7 +350,7 @@ def main():
     if unknown:
         fail(f"listed pins without a port: {sorted(unknown)}")
     spares = spare_flops(netlist)
-    held = sorted(name for name, unused in spares.items() if unused)
+    unused_spares = sorted(name for name, unused in spares.items() if unused)
     if not spares:
         fail(f"{netlist} has no spare flops")
     if failures:
@@ -368,10 +368,10 @@ def main():
     lines += ["", f"{'clock gates':<12} test pin scan_en: the register banks ({len(test_pins['scan_en'])} instances in "
               f"the RTL text of {len(set(test_pins['scan_en']))} modules, copied by region in the layout); "
               "test pin test_mode: the BIST controller's gate"]
-    lines += ["", f"{'spare flops':<12} {len(held)} unused spare flops of {len(spares)}, held with CLK, D, SI and SE "
+    lines += ["", f"{'spare flops':<12} {len(unused_spares)} unused spare flops of {len(spares)}, held with CLK, D, SI and SE "
               "on their cluster's tie-low net: never clocked, on no chain and not in the chain file. A spare in use",
               f"{'':<12} is an ordinary scan flop of the chain file."]
-    lines += [f"{'spare':<12} {name}" for name in held]
+    lines += [f"{'spare':<12} {name}" for name in unused_spares]
     in_use = sorted(name for name, unused in spares.items() if not unused)
     if in_use:
         if "--chains" not in sys.argv:
@@ -419,7 +419,7 @@ def main():
     for bit, name, cell, macro in bits:
         lines.append(f"bit {bit:<8} {name:<20} {cell:<28} {macro}")
     bist_out.write_text("\n".join(lines) + "\n")
-    print(f"test_pins: {len(PINS)} pins and {len(held)} unused spare flops in {test_out}; {len(register_pins) + len(held) + 1} pins, "
+    print(f"test_pins: {len(PINS)} pins and {len(unused_spares)} unused spare flops in {test_out}; {len(register_pins) + len(held) + 1} pins, "
           f"{len(fields)} fields and {len(bits)} BIST_FAIL bits in {bist_out}")
     return 0
 
