@@ -440,7 +440,10 @@ handoff: eco-inputs
 handoff-refuses: eco-inputs
 	@$(ECO_MAKE) HANDOFF_DIR=$(HANDOFF_DIR) handoff-views-refuses
 
-# Further tools/*.mk files add their targets to ALL_TARGETS.
+# Further tools/*.mk files add their targets to ALL_TARGETS. The routing include comes first,
+# because the ECO's stamps read the corner and GDS lists that it sets; a sub-make would otherwise
+# take them from the environment and the top level would see them empty.
 ALL_TARGETS := place picture check-floorplan handoff
--include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
+-include tools/route.mk
+-include $(filter-out tools/flow.mk tools/route.mk,$(wildcard tools/*.mk))
 all: $(ALL_TARGETS)
