@@ -50,6 +50,8 @@ What the reconstruction engine must do
 - Keep the two input links within two units of each other, send a first-CTU header
   only after all samples of earlier pictures were taken, and the samples of a picture
   only after its header was taken.
+- Send pictures that are one patch, or have cross-patch loop filtering on. No port
+  marks a patch boundary, so the block's SAO reads neighbours across one.
 - Give the motion comparison with the unit above (``TOP_MOTION``) for units on a
   CTU's top row, since the block keeps no motion vectors of the row above.
 

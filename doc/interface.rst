@@ -2,7 +2,7 @@ Bigfork-ILF interface
 =====================
 
 Bigfork-ILF takes reconstructed 4:2:0 samples and their side information from the
-reconstruction engine, deblocks and offsets them as AVS3 defines, and hands the
+reconstruction engine, deblocks and offsets them with the AVS3 filters, and hands the
 finished samples to the frame-store writer. Everything here is seen at the ports of
 ``bigfork_ilf``. The block has one clock, ``clk``, and one reset, ``rst_n``.
 
@@ -111,8 +111,8 @@ Bits      Field
 
 The reconstruction engine parses the SAO parameters one CTU row ahead to give the
 second header beat. The block needs them because SAO regions are shifted as AVS3
-defines (see SAO below), so a few rows of each CTU are offset with the parameters of
-the CTU below, before that CTU arrives.
+defines (Bigfork-ILF plan, SAO), so a few rows of each CTU are offset with the
+parameters of the CTU below, before that CTU arrives.
 
 SAO parameters of one component, 28 bits:
 
@@ -122,7 +122,10 @@ Bits      Field
 [27:25]   type: 0 off, 1 band offset, 2 EO 0 degrees (horizontal),
           3 EO 90 degrees (vertical), 4 EO 135 degrees, 5 EO 45 degrees;
           6 and 7 are taken as off
-[24:20]   first band of the band offset, 0 to 31
+[24:20]   first band of the band offset, 0 to 31; the offsets go to
+          this band and the next three, modulo 32, so a CTU whose
+          second band pair does not follow the first (an AVS3 band
+          distance above 0) is not offset as AVS3 defines
 [19:0]    four offsets, two's complement, 5 bits each: offset ``k`` at
           [5k+4:5k], added to the sample as they are, at either bit depth
 ========= ============================================================

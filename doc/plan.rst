@@ -2,8 +2,8 @@ Bigfork-ILF plan
 ================
 
 Bigfork-ILF is the in-loop filter of the 8K decoder: it deblocks and offsets the
-reconstructed 10-bit (or 8-bit) 4:2:0 pictures as the AVS3 video standard defines, for
-pictures up to 7680 by 4320, and writes them to the frame store. It is one flat ASAP7
+reconstructed 10-bit (or 8-bit) 4:2:0 pictures with the AVS3 video standard's filters,
+for pictures up to 7680 by 4320, and writes them to the frame store. It is one flat ASAP7
 block, ``bigfork_ilf``, on one clock at 1.0 GHz, with 21 SRAM macros. The ports,
 formats and registers are in the interface document (Bigfork-ILF interface). This
 document is the specification of everything inside.
@@ -86,8 +86,8 @@ SAO
 
 Each sample takes the SAO parameters of the CTU that contains the sample 4 below and 4
 to the right of it, in samples of its own component. This is the shift of SAO regions
-that AVS3 applies, so the block's output equals the standard's. Where that point lies
-outside the picture, the last CTU column or row is taken.
+that AVS3 applies. Where that point lies outside the picture, the last CTU column or
+row is taken.
 
 - Band offset: the band is ``p >> (bd - 5)``, and the four bands from the signalled
   first band, modulo 32, get the four offsets.
