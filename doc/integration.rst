@@ -50,6 +50,10 @@ What the reconstruction engine must do
 - Keep the two input links within two units of each other, send a first-CTU header
   only after all samples of earlier pictures were taken, and the samples of a picture
   only after its header was taken.
+- Offer a picture's first-CTU header only after software has written that picture's
+  settings, and tell software when it has been taken. Offer none while the block is in
+  reset: the reset returns the settings to their reset values, and the links come back
+  before a register write is acknowledged.
 - Send pictures that are one patch, or have cross-patch loop filtering on. No port
   marks a patch boundary, so the block's SAO reads neighbours across one.
 - Give the motion comparison with the unit above (``TOP_MOTION``) for units on a

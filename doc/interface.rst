@@ -315,7 +315,9 @@ port is in reset, so no port takes a transfer while that logic is in reset. A be
 taken in the first two cycles of the reset is lost with the rest of the picture. A
 register request raised during the reset, including one in the first cycle after it
 ends, is held by the requester and acknowledged in the seventh cycle after the reset
-ends. The reset returns every register to its reset value, empties every buffer and
+ends. A first-CTU header offered across the reset is taken in the sixth cycle after it
+ends, and its picture has the reset values, changed only by a write held through the
+reset. The reset returns every register to its reset value, empties every buffer and
 pipeline, and leaves the memories as they were.
 
 After a reset the block takes and drops every beat on both input links until it takes
@@ -330,6 +332,9 @@ Where requests meet
 - A register write during a picture applies from the next first-CTU header taken, as
   above. A write acknowledged up to the cycle after the taking of a first-CTU header
   applies to that header's picture, and one acknowledged later from the next header.
+  No port tells software which header that is, so the engine offers a first-CTU header
+  only after its picture's settings are written (Bigfork-ILF integration notes, What
+  the reconstruction engine must do).
 - A BIST start during a picture is refused. The input links stop before the start is
   decided, so a header taken up to then refuses it and no header slips in after it.
 - A read of ``STATUS`` or ``BIST_FAIL`` during BIST returns the current bits, and
