@@ -157,7 +157,8 @@ Bits      Field
 ========= ============================================================
 
 Picture identities name pictures, not list indices, so two lists that name one
-picture compare equal. The motion fields of an intra unit are ignored.
+picture compare equal. The motion fields of an intra unit, and those of a list that
+a unit does not use, are ignored.
 
 Output link
 ~~~~~~~~~~~
@@ -187,7 +188,7 @@ Link rules
 - A link may run ahead of the other by at most two units: the engine offers a beat of
   unit ``n`` on one link only when the other link has taken every beat up to unit
   ``n - 2``. The header beats count with the CTU's first unit. The block buffers
-  enough on each link that it never stops both links while these rules hold.
+  enough on each link that a lead within these rules never stops the other link.
 - A first-CTU header is offered only after every sample of earlier pictures has been
   taken, and the samples of a picture only after its first-CTU header has been taken.
 - A picture's first-CTU header, once taken, waits in the input buffer until the last
@@ -202,7 +203,8 @@ The register port is a request-acknowledge port on ``clk``. The requester raises
 ``reg_req`` with ``reg_wr``, ``reg_addr`` and ``reg_wdata`` and holds them until
 ``reg_ack`` is 1. ``reg_ack`` is 1 for one cycle, with ``reg_rdata`` for a read, and
 ``reg_req`` must be 0 in the cycle after it. An acknowledge comes 3 cycles after the
-request is first seen, so a new request can follow every 5 cycles. ``reg_rdata`` is 0
+request is first seen, so a new request can follow every 5 cycles. A read returns the
+register as it stands 2 cycles after the request is first seen. ``reg_rdata`` is 0
 after a write. A read of an unused address returns 0, and a write to one is
 acknowledged and ignored.
 
@@ -219,11 +221,12 @@ Address Name        Access Fields                                               
 0x004   STATUS      RO/W1C [0] SIZE_ERR, [1] BIST_REFUSED, [2] SIDE_ERR          0
                            (write 1 to clear); [4] PICTURE (a picture is in
                            flight); [8] BIST_BUSY; [9] BIST_DONE
-0x005   BIST_CTRL   WO     [0] START                                             -
+0x005   BIST_CTRL   WO     [0] START; a read returns 0                           -
 0x006   BIST_FAIL   RO     [20:0] one bit per macro, 1 for a failure             0
-0x010   UNITS       RO     [31:0] units taken since reset                        0
+0x010   UNITS       RO     [31:0] units the core has started since reset (beats  0
+                           dropped after a reset do not count)
 0x011   STALL_IN    RO     [31:0] cycles the sequencer waited for input          0
-0x012   STALL_OUT   RO     [31:0] cycles the output link held the pipeline       0
+0x012   STALL_OUT   RO     [31:0] cycles with ``fsw_valid`` 1, ``fsw_ready`` 0   0
 0x013   STALL_ORDER RO     [31:0] cycles a unit waited for a neighbor's result   0
 ======= =========== ====== ===================================================== =======
 
@@ -232,7 +235,8 @@ of 8, is 0, or exceeds 7680 or 4320 is refused: the register keeps its value and
 ``SIZE_ERR`` is set. ``PIC_SIZE``, ``PIC_CFG`` and ``PIC_CHROMA`` are copied when a
 first-CTU header is taken on the side-information link, and that copy applies to the
 whole picture. A write therefore changes nothing in pictures whose header was taken
-before it, and a read returns the last value written.
+before it, and a read returns the register, not the copy. Bits outside the fields are
+ignored: they are not stored, read as 0 and never refuse a write.
 
 Alpha and beta offsets outside -8 to 8 and QP deltas outside -16 to 16 are stored as
 written and take effect as written.
@@ -254,9 +258,11 @@ of release 1.3) does not. On the older blocks bit 1 of ``PIC_CFG`` is not stored
 reads 0.
 
 The four counters count from reset and wrap. ``STALL_IN`` counts cycles in which the
-sequencer had room for a unit and lacked its samples or record, ``STALL_OUT`` cycles
-in which a finished beat waited for ``fsw_ready``, and ``STALL_ORDER`` cycles in which
-a pass waited for a result of another unit.
+sequencer had room for a unit and lacked its samples or record, and ``STALL_ORDER``
+cycles in which a pass waited for a result of another unit.
+
+``STATUS.PICTURE`` is 1 from the second cycle after a first-CTU header is taken
+through the cycle in which that picture's last output beat is taken.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -266,14 +272,15 @@ flight and no test is running. A picture is in flight from the taking of its fir
 header until its last output beat is taken. Otherwise the start is refused,
 ``BIST_REFUSED`` is set and nothing else changes.
 
-From the second cycle of a write to ``BIST_CTRL`` until its acknowledge, and while the
-test runs, ``rec_ready`` and ``side_ready`` are 0. A first-CTU header taken before
-then puts its picture in flight, so it always refuses the start. An accepted start
-clears ``BIST_FAIL`` and ``BIST_DONE`` and sets ``BIST_BUSY``. The test runs March C- on
-all 21 macros at once, with a solid and then a checkerboard background, and takes
-5,138 cycles from the acknowledge of the start. It then clears ``BIST_BUSY`` and sets ``BIST_DONE``. ``BIST_FAIL`` is a
-result only while ``BIST_DONE`` is 1; read during the test, it shows the failures
-found so far. A later start while ``BIST_BUSY`` is 1 is refused.
+From 2 cycles after a write to ``BIST_CTRL`` is first seen through 2 cycles after its
+acknowledge, and while the test runs, ``rec_ready`` and ``side_ready`` are 0. A
+first-CTU header taken before then puts its picture in flight, so it always refuses
+the start. An accepted start clears ``BIST_FAIL`` and ``BIST_DONE`` and sets
+``BIST_BUSY``. The test runs March C- on all 21 macros at once, with a solid and then
+a checkerboard background, and takes 5,138 cycles from the acknowledge of the start.
+It then clears ``BIST_BUSY`` and sets ``BIST_DONE``. ``BIST_FAIL`` is a result only
+while ``BIST_DONE`` is 1; read during the test, it shows the failures found so far. A
+later start while ``BIST_BUSY`` is 1 is refused.
 
 Each bit of ``BIST_FAIL`` belongs to one macro:
 
