@@ -16,8 +16,8 @@ Placement and clock
   edge.
 - ``clk`` enters at the southwest corner, next to the SoC clock generator. The block
   is budgeted at 350 ps of insertion delay from its clock pin, which is its share of
-  the SoC's clock budget. The routed tree of release 1.2 reaches its latest sink at
-  334.4 ps at SS.
+  the SoC's clock budget. The plan gives the released tree's insertion delay and skew
+  (Bigfork-ILF plan, Clocking and reset).
 - Signals use M1 to M7. M8 and M9 carry power, and the supply pins are on M9.
 
 Port budgets

@@ -398,7 +398,8 @@ The tree is built in four parts:
 So every flop and macro pin is ten cells from the clock pin, and a gate takes the place
 of one buffer level under a tap. With the gates copied as small as 48 flops, the builder
 had 1,019 sinks and needed one level more, which ended 381 ps from the clock pin (run
-008). The built tree reaches its latest pin at 325.3 ps with 34.2 ps of skew.
+008). The tree of release 1.3 reaches its latest pin at 334.2 ps at SS with 30.7 ps of
+skew (sign-off run 012).
 
 ASAP7's rules allow no double-width wires on M2 to M7, so the clock rule doubles the
 spacing only. The project's clock check reads the routed layout and fails ``make
