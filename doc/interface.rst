@@ -272,10 +272,10 @@ flight and no test is running. A picture is in flight from the taking of its fir
 header until its last output beat is taken. Otherwise the start is refused,
 ``BIST_REFUSED`` is set and nothing else changes.
 
-From 2 cycles after a write to ``BIST_CTRL`` is first seen through 2 cycles after its
-acknowledge, and while the test runs, ``rec_ready`` and ``side_ready`` are 0. A
-first-CTU header taken before then puts its picture in flight, so it always refuses
-the start. An accepted start clears ``BIST_FAIL`` and ``BIST_DONE`` and sets
+From 2 cycles after a write to ``BIST_CTRL`` is first seen through the cycle after
+``reg_req`` returns to 0, and while the test runs, ``rec_ready`` and ``side_ready``
+are 0. A first-CTU header taken before then puts its picture in flight, so it always
+refuses the start. An accepted start clears ``BIST_FAIL`` and ``BIST_DONE`` and sets
 ``BIST_BUSY``. The test runs March C- on all 21 macros at once, with a solid and then
 a checkerboard background, and takes 5,138 cycles from the acknowledge of the start.
 It then clears ``BIST_BUSY`` and sets ``BIST_DONE``. ``BIST_FAIL`` is a result only
